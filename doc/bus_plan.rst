@@ -1,9 +1,16 @@
 Litija-ISC bus plan
 ===================
 
-Five kinds of bus cross the core of Litija-ISC: the bank read buses from the four store banks to the return stations, the return buses from the stations to the six fetch units, the miss requests and the credits between the fetch units and the coalescer, and the ring.
-This document fixes their register stations, their layers and their repeater spacing, and gives the limits that the bus plan check (``scripts/check_bus_plan.py``) holds a placed or routed database to.
-Floorplan names (middle band, channel mouth, near and far bank) are those of the specification, section "Floorplan".
+Five kinds of bus cross the core of Litija-ISC: the bank read buses from the four store banks to the six return stations, the return buses from each station to its fetch unit's fill register, the miss requests and the fill credits between the fetch units and the coalescer, and the ring.
+Each bus goes from one register station to the next within one cycle.
+Each return station is placed with its own cluster, beside that cluster's fill register, so the 256-bit line crosses the middle band once, on the bank read bus, and the return leg is a few microns long.
+A station at the centre would add six 267-bit return buses of up to 250 um to the bank read buses in the middle band.
+The bus plan check (``scripts/check_bus_plan.py``) holds a placed or routed database to the limits given here.
+Floorplan names (middle band, pair, bank gap, near and far bank) are those of the specification, section "Floorplan".
+
+The figures below come from a placement of commit 7d91532, whose RTL and flow are those of run P6, at its stitched stage (``3_2_stitch.odb``) and after detailed placement (``3_place.odb``).
+Its placed WNS was -14.8 ps and TNS -272.9 ps, against -27.9 and -510 ps for P6, which is the spread between runs of the repair stage.
+Every figure of the bank read bus rests on the fakeram abstracts (pin positions and a typical-only read delay), so it is an estimate.
 
 Buses
 -----
@@ -15,170 +22,243 @@ Buses
      - bits
      - from
      - to
-     - register stations
-     - layers
    * - bank read
      - 4 x 256 data, and 8 line, 1 valid and 6 mask bits of each read
      - ``rd_out`` of ``u_bank0`` to ``u_bank3``, and ``u_coalescer.read_line_q``, ``read_valid``, ``read_mask_q``
-     - the return stations
-     - bank macro output, ``u_crossbar.gen_station[c].data_q``, ``line_q`` and ``u_crossbar.fill_valid[c]``
-     - M4, M5, M6
+     - the six return stations, ``u_crossbar.gen_station[c].data_q``, ``line_q`` and ``u_crossbar.fill_valid[c]``
    * - return
      - 6 x (256 data, 10 line, 1 valid)
      - the return stations
-     - the fill register of each fetch unit
-     - return station, ``u_fetchN.fill_reg_data``, ``fill_reg_line``, ``fill_reg_valid``
-     - M5, M6, M7
+     - ``u_fetchN.fill_reg_data``, ``fill_reg_line``, ``fill_reg_valid``
    * - miss request
      - 6 x (10 line, 1 valid)
      - ``u_fetchN.miss_line``, ``miss_valid``
-     - the four slots of the coalescer's input station
-     - miss register, ``u_coalescer.station_line[c][slot x 10 + bit]``, ``station_valid[c][slot]``
-     - M4, M5, M6
+     - the four slots of the coalescer's input station, ``u_coalescer.station_line[c]``, ``station_valid[c]``
    * - credit
      - 6 x 2
      - ``u_fetchN.fill_credit`` and ``u_coalescer.miss_credit[c]``
-     - ``u_coalescer.credit_count[c]`` and ``has_credit[c]``, and ``u_fetchN.station_credits``
-     - one flop at each end
-     - M4, M5, M6
+     - ``u_coalescer.credit_count[c]``, ``has_credit[c]``, ``credit_many[c]``, and ``u_fetchN.station_credits``
    * - ring
      - 9 in, 9 out
      - ``ring_in_data``, ``ring_in_frame`` (west edge)
-     - ``ring_out_data``, ``ring_out_frame`` (east edge)
-     - ``u_ring_node.ring_out_data`` and ``u_ring_node.in_frame``
-     - M4, M5, M6
+     - ``ring_out_data``, ``ring_out_frame`` (east edge), through ``u_ring_node.ring_out_data`` and ``u_ring_node.in_frame``
 
 ``c`` is the cluster number less one.
-Synthesis keeps one flop for ``in_frame`` and ``ring_out_frame`` because they have the same next state, so ``u_ring_node.in_frame`` drives the ``ring_out_frame`` port.
-The return bus carries no wake mask, because the mask is read from the fetch unit's own miss table in the fill output cycle.
+Synthesis keeps one flop for ``in_frame`` and ``ring_out_frame``, because they have the same next state.
+The return bus carries no wake mask, because the fill output cycle reads the mask from the fetch unit's own miss table.
+The select of each station (``read_valid`` and ``read_mask_q``) reaches all 267 bits of the station, and the check follows it to the valid bit and to line bits 2 to 9, which every bank drives.
 
 Register stations
 -----------------
 
-Every bus goes from one register station to the next with no register between them, so the round trip keeps the three stations of the specification's pipeline (input station, return station, fill register).
-Each station must be placed in its area.
+Every bus is one register stage: its sink is reached from its source with no register between them.
+The round trip of a miss therefore keeps the three stations of the specification's pipeline (input station, return station, fill register).
 
 .. list-table::
    :header-rows: 1
 
    * - station
+     - registers
      - area
-   * - return stations, coalescer input stations and credit counters, ring node registers
-     - the centre: between the faces of the two near banks (bank 2 and bank 3) and between the north and south data macros
-   * - fill registers, miss registers and the fetch unit's credit flops of cluster N
-     - column N: the north half of the core for clusters 1 to 3 and the south half for clusters 4 to 6, across the cluster's pair and out to the middle of the bank gap beside it
+   * - return station N
+     - ``u_crossbar.gen_station[c]`` (``data_q``, ``line_q``), ``u_crossbar.fill_valid[c]``
+     - reach N
+   * - fill register N
+     - ``u_fetchN.fill_reg_data``, ``fill_reg_line``, ``fill_reg_valid``
+     - reach N
+   * - miss register and credit flops of cluster N
+     - ``u_fetchN.miss_line``, ``miss_valid``, ``fill_credit``, ``station_credits``
+     - reach N or the centre
+   * - input station and credit counter of cluster N
+     - ``u_coalescer.station_line[c]``, ``station_valid[c]``, ``credit_count[c]``, ``has_credit[c]``, ``credit_many[c]``, ``miss_credit[c]``
+     - the centre
+   * - bank read registers, ring node
+     - ``u_coalescer.read_line_q``, ``read_valid``, ``read_mask_q``, ``u_ring_node.ring_out_data``, ``in_frame``
+     - the centre
+   * - ring ports
+     - ``ring_in_*``, ``ring_out_*``
+     - west edge, east edge
 
-The return station belongs at the centre rather than at its cluster because the bank read cycle holds the macro read, whose 240 ps is an estimate from the typical-only fakeram view, while the return cycle is wire only.
-With the station at the centre the bank read wire is at most about 210 um (far bank to the centre) and the long run to clusters 1, 3, 4 and 6 falls in the return cycle.
-A station placed beside its cluster moves up to 430 um of wire into the cycle with the macro read.
+The centre is the middle band, between the north and south rows of data macros, from the face of bank 0 to the face of bank 1 (the far banks).
+The reach of a cluster is its own side of the core (north for clusters 1 to 3) up to the far row of data macros, over the west half of the core for clusters 1 and 4, the east half for clusters 3 and 6, and from the middle of the west bank gap to the middle of the east bank gap for clusters 2 and 5.
+The check finds these areas from the macros.
+On the placement of 7d91532 the centre is x 126.9 to 409.6 um and y 49.0 to 132.7 um, reach 1 is x 2.2 to 268.2 um and y 49.0 to 179.6 um, and reach 5 is x 129.4 to 407.1 um and y 2.2 to 132.7 um.
+
+The miss registers and credit flops sit between their fetch unit and the coalescer, so either area holds them.
+Placement puts them beside the coalescer, and one bit of cluster 3's miss register lies at x 266.9 um, just west of reach 3.
+
+Station position and the cycle budget
+-------------------------------------
+
+The bank read cycle holds the macro read, the 4:1 select and the wire to the station.
+The cycle is 915 ps after the 28 ps setup uncertainty.
+The station's setup takes 24 ps and the macro gives ``rd_out`` 239.8 ps after its clock (fakeram typical view, estimate), which leaves 651 ps for the select and the wire.
+On the three longest bank read legs (412.5, 424.1 and 411.5 um) that part took 488, 481 and 472 ps, 113 to 118 ps per 100 um with the select gate and the branching of the fan-out included.
+At 118 ps per 100 um, 651 ps carries 550 um, which is the bank read limit.
+
+The return cycle holds only the wire from the station to the fill register.
+It leaves 781 ps after the setup and the station flop's clock to output (60 to 110 ps measured), which carries 660 um at the same rate, so the return leg may be up to 650 um.
+The miss request and credit buses have logic at their ends, so their limits are the length of their worst path plus its slack at 118 ps per 100 um: 370 um for the miss request (cluster 4, 9.7 um at +434.4 ps) and 530 um for the credits (cluster 3 ``miss_credit``, 34.4 um at +591.3 ps).
+The ring has 5 ns inside its 10 ns period, and the same rule gives 3,800 um (``ring_in_frame``, 347.8 um at +4,194 ps), so its length does not limit the floorplan.
+
+A station anywhere in its reach keeps its return leg well inside 650 um.
+The reach does not bound the bank read leg by itself, because the outer corners of reaches 1, 3, 4 and 6 lie up to 585 um from the far banks' ``rd_out`` pins, which are at the outer end of each bank's face.
+The check therefore holds the length of every bus as well as the areas.
+Clock skew between a bank macro and a station is not in these figures, and every 10 ps of it takes 8.5 um off the bank read limit.
+
+.. list-table:: Slow corner, placement parasitics, placement of 7d91532
+   :header-rows: 1
+
+   * - cluster
+     - bank read: worst leg
+     - slack (ps)
+     - return: worst leg
+     - slack (ps)
+   * - 1
+     - bank 1, 412.5 um
+     - 163.0
+     - 67.5 um
+     - 693.0
+   * - 2
+     - bank 0, 219.5 um
+     - 234.8
+     - 3.8 um
+     - 748.9
+   * - 3
+     - bank 0, 385.7 um
+     - 194.8
+     - 75.7 um
+     - 683.2
+   * - 4
+     - bank 1, 424.1 um
+     - 170.9
+     - 9.0 um
+     - 723.5
+   * - 5
+     - bank 1, 303.0 um
+     - 267.5
+     - 20.4 um
+     - 769.6
+   * - 6
+     - bank 0, 411.5 um
+     - 168.6
+     - 11.9 um
+     - 736.5
+
+The tightest path of the bank read bus is the select, not the data: ``u_coalescer.read_valid[0]`` reaches ``line_q[4]`` of return station 4 through 13 buffers with +34.6 ps.
+Each ``read_valid`` and ``read_mask_q`` bit drives a select gate in every bit of the stations it serves, which are now spread across the core.
 
 Repeater spacing
 ----------------
 
-The delay of repeated wire was measured on the placed database of run P2 (commit 3e59285) at the slow corner, with the flow's timing setup and placement parasitics, over the repeater chains of 40 bank read paths (127 buffer stages, 8,010 um).
-The buffers that placement repair used on these chains were ``BUFx12f`` (74), ``BUFx6f`` (60), ``BUFx16f`` (24) and ``BUFx4f`` (19), at a mean spacing of 63 um.
+Timing repair at placement buffers any wire longer than 80 um (the flow's ``MAX_WIRE_LENGTH``).
+On 144 bank read paths (6 bits from each bank to each station) of the placement of 7d91532 it used 277 buffer-to-buffer stages over 16,044 um, 57.9 um a stage on average and 80.2 um at most, with ``BUFx12f`` (209), ``BUFx6f`` (103), ``BUFx16f`` (97) and ``BUFx4f`` (33).
 
 .. list-table::
    :header-rows: 1
 
    * - wire model
-     - delay per 100 um
+     - delay per 100 um of repeated wire
    * - the flow's average signal RC
-     - 80.3 ps
+     - 85.6 ps
    * - M5
-     - 70.7 ps
+     - 75.8 ps
    * - M6
-     - 66.0 ps
+     - 71.0 ps
 
-On the path from bank 1 (``rd_out[150]``) to return station 0 the slew stays below 30 ps at every stage, so spacing is set by delay rather than by the slew limit there.
-No spacing sweep was run, so the optimum spacing for these buffers has not been measured.
-Placement repair buffers wire over 80 um of its own estimate.
-At 150 um the bank read wires were repeated too sparsely and the bank read and arbitration stages lost slack (the flow's placement settings), so the plan keeps 80 um for repair.
-Detailed placement moves the repeaters after repair, and the longest pin-to-pin stretch measured on P2 is 88 um, so the check allows 100 um between consecutive driver and load pins.
-The stretch is the Manhattan distance from the driver pin to the load pin on the path, and every cell on the path counts as a repeater, including the crossbar's select gates.
-
-Lengths and budgets
--------------------
-
-The budgets are those of the specification, section "Timing budget", at 915 ps after setup uncertainty.
-Wire delay is taken at 80 ps per 100 um, the flow's average RC, and lengths are the Manhattan distance from the station pin to the next station pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bus
-     - planned length
-     - wire budget
-     - length at 80 ps per 100 um
-   * - bank read
-     - up to 210 um
-     - 545 ps after 240 ps macro read, 106 ps of select and 24 ps setup (estimate)
-     - 680 um
-   * - return
-     - up to 260 um to clusters 1, 3, 4 and 6, about 40 um to clusters 2 and 5
-     - about 840 ps after clock to output and setup
-     - 1,050 um
-   * - miss request
-     - up to 250 um
-     - wire and one flop
-     - well inside the cycle
-   * - credit
-     - up to 250 um
-     - wire and one flop
-     - well inside the cycle
-   * - ring
-     - about 270 um each way
-     - 5 ns inside the 10 ns ``ring_clk`` period
-     - not limiting
+Detailed placement moves the repeaters after repair, so the check allows 100 um from a driver pin to a load pin on any bus path (the stretch).
+The longest stretch on the placement of 7d91532 is 84.6 um.
+Every cell on a path counts, including the crossbar's select gates and the fetch unit's inverters after the station flops' inverted outputs.
+No spacing sweep was run, so the spacing that gives the least delay for these buffers is not known.
 
 Layers
 ------
 
 M4 and M6 run east to west and M5 and M7 north to south.
-The middle band is 81.3 um tall, which gives 1,694 M4 and 1,271 M6 tracks less the power straps.
-Just west of the centre the east-west demand is the two west banks' read buses (512 bits), the returns of clusters 1 and 4 (534 bits) and about 26 miss and credit bits, 1,072 bits against 2,965 tracks on M4 and M6.
-The bank pins are on M4, so the bank read buses use M4 and M6 for their run and M5 for the turn into the centre.
-The returns of clusters 2 and 5 turn north and south into the channel mouths on M5 and on the two thirds of M7 that the chip leaves to the block (the chip keeps every third M7 track).
-No bus goes above M7.
-A routed bus net may have up to 20 um of wire off its planned layers, for the climb from the cell pins on M1 and the macro pins on M4.
+The bank read bus leaves the bank pins on M4, runs east to west on M4 and M6 and turns north or south into the stations on M5 and M7.
+The ring crosses the core on the same layers.
+The return, miss request and credit buses are local runs of tens of microns, so they are kept to M2 to M6 and M7 is left to the two buses that cross the core.
+No signal goes above M7.
+The chip keeps every third M7 track over the block, so the flow blocks those tracks and the floorplan check holds routed wires off them.
 
-Check limits
-------------
+Every one of the 1,024 bank read bits crosses the core's centre line, because each bank serves stations on both sides.
+With the select and a few tens of miss, credit and ring bits, that is about 1,100 east-west bits against 1,744 M4 tracks in the middle band (83.7 um) and 2,772 M6 tracks over the core's height, less about 7% of M6 for the power straps.
+The macros cover M1 to M4 only, so M6 runs over them.
 
-The bus plan check reads this table.
+Check
+-----
+
+The check reads the table below.
+For every bit it finds the source and each sink by name, and walks back from each sink through combinational cells to the source.
+It fails when a name matches nothing, a sink cannot be reached within the stated register stages, a station lies outside its area, or a source and sink are further apart than the length.
+Once timing repair has added its repeaters it also fails a stretch over the limit, and on a routed database a bus net without wires or with more than the stated wire off its layers (for the climb from the M1 cell pins and M4 macro pins).
+The check takes the stage from the database: it is routed when any signal net has wires, and repaired when it holds cells that neither synthesis nor the floorplan stages named.
 
 .. list-table:: Check limits
    :header-rows: 1
 
    * - bus
-     - spacing (um)
+     - stages
+     - length (um)
+     - stretch (um)
      - layers
+     - off layers (um)
    * - ``bank_read``
+     - 1
+     - 550
      - 100
-     - M4, M5, M6
+     - M4, M5, M6, M7
+     - 20
    * - ``return``
+     - 1
+     - 650
      - 100
-     - M5, M6, M7
+     - M2, M3, M4, M5, M6
+     - 20
    * - ``miss_request``
+     - 1
+     - 370
      - 100
-     - M4, M5, M6
+     - M2, M3, M4, M5, M6
+     - 20
    * - ``credit``
+     - 1
+     - 530
      - 100
-     - M4, M5, M6
+     - M2, M3, M4, M5, M6
+     - 20
    * - ``ring``
+     - 1
+     - 3800
      - 100
-     - M4, M5, M6
+     - M4, M5, M6, M7
+     - 20
 
-For every bit the check finds the source and every sink by name, walks back from each sink through combinational cells to the source, and fails when a name does not match, a sink cannot be reached without another register, a station is outside its area, or a stretch is over the spacing.
-On a routed database it also fails a bus net that has no wires or more than 20 um of wire off its layers.
-Its self-test moves a return station to the far corner, adds a bus name that the check does not know, renames a fill register, adds a register stage to a return bit, moves a return repeater across the core and routes a return net on M8, and must see each of these fail.
+.. list-table::
+   :header-rows: 1
 
-Results on run P2
------------------
+   * - database
+     - where it runs
+     - held
+   * - ``3_2_stitch.odb``, before timing repair
+     - CI
+     - names, stages, station areas, lengths
+   * - ``3_place.odb``
+     - ``make bus-plan``
+     - as above, and stretches
+   * - a routed database
+     - by hand
+     - as above, and layers
 
-The check was run on ``3_place.odb`` of run P2 (the netlist of run S1, placed at commit 3e59285), which is placed but not routed, so layers were not checked.
-It failed with 2,711 misses, all of them stations outside their areas.
-The self-test on the same database caught all six bad inputs.
+The self-test runs the check on copies of the database, each with one fault, and passes only when each fault gives a failure that the unchanged database does not give.
+The faults are a return station bit moved to the far corner, an input station bit moved to the far corner, a bank read length limit of 100 um, a bus name that the check does not know, a fill register under another name, a second register on a return bit, a return cell moved across the core (with the stretch held even before repair), and a return net routed on M8.
+It also reads three broken check limits tables from ``tests/cases`` (an unknown column, an unparsed row and a bus on M8) and must refuse each.
+
+Results on the placement of 7d91532
+-----------------------------------
+
+Both databases pass, and the self-test catches all 11 bad inputs on each.
+Layers were not checked, since neither database is routed.
 
 .. list-table::
    :header-rows: 1
@@ -186,44 +266,40 @@ The self-test on the same database caught all six bad inputs.
    * - bus
      - paths
      - end to end, worst
-     - end to end, typical
-     - longest stretch
-     - stations outside their area
+     - longest stretch after repair
+     - buffers and inverters on the paths after repair
    * - bank read
-     - 6,384
-     - 430.9 um
-     - 176.6 um
-     - 88.1 um
-     - 1,136 of the 1,536 return station data flops
+     - 6,768
+     - 446.2 um (bank 1 to return station 4)
+     - 84.6 um
+     - 5,636: ``BUFx12f`` 2,550, ``BUFx6f`` 1,788, ``BUFx16f`` 652, ``BUFx4f`` 499, others 99
    * - return
      - 1,602
-     - 68.7 um
-     - 2.1 um
-     - 67.6 um
-     - 358 fill register flops of clusters 1, 3, 4 and 6
+     - 75.7 um (cluster 3)
+     - 74.5 um
+     - 1,592: 1,542 ``INVx1`` after the stations' inverted outputs, 50 ``BUFx2``
    * - miss request
      - 264
-     - 103.0 um
-     - 18.5 um
-     - 78.8 um
-     - 44 miss register flops of clusters 1, 3, 4 and 6, 22 input station flops of cluster 1
+     - 95.1 um (cluster 3)
+     - 63.6 um
+     - 194
    * - credit
-     - 42
-     - 93.1 um
-     - 4.3 um
-     - 71.1 um
-     - 16 credit flops of clusters 1, 3, 4 and 6
+     - 48
+     - 128.0 um (cluster 4 ``fill_credit``)
+     - 49.9 um
+     - 8
    * - ring
      - 18
-     - 380.2 um
-     - 273.3 um
-     - 75.5 um
-     - 6 ``ring_out_data`` flops, 1 to 4 um east of bank 3's face
+     - 353.3 um (``ring_in`` to the ring node)
+     - 75.6 um
+     - 82
 
-P2 breaks the plan.
-Placement pulled the return stations of clusters 1, 3, 4 and 6 towards their clusters (station 0 at x 146 um, station 3 at x 81 um, station 5 at x 430 um), so the return leg is about 2 um and the bank read leg is up to 431 um.
-At the same time it pulled fetch logic of clusters 1 and 3 into the centre (``u_fetch1.fill_reg_line[0]`` at x 198 um, ``u_fetch1.fill_credit`` at x 216 um), and cluster 1's input station into the west bank gap (``u_coalescer.station_line[0][0]`` at x 158 um).
-On placement estimates the bank read still closes (bank 1 to station 0, bit 150, +256.6 ps), but that slack rests on the fakeram estimate of the macro read.
-The stations must be held in their areas by the placement flow, for example by a region for ``u_crossbar`` and ``u_coalescer`` at the centre and one for each fetch unit in its column, and the check must then be run again.
-No stretch and no register stage broke the plan.
-The macro pin positions and the 240 ps read come from the fakeram abstracts, so every bank read figure is an estimate.
+The return stations span x 55 to 218 um for clusters 1 and 4, 202 to 326 um for clusters 2 and 5 and 330 to 461 um for clusters 3 and 6, and each fill register lies with its station.
+The input stations, credit counters, bank read registers and ring node lie within x 179 to 362 um and y 76 to 111 um.
+No station moved by more than 1.3 um between the two databases.
+Every station lies at least 21.9 um inside its area (input station 2, against the centre's north edge), and every return station at least 47.0 um (return station 4, against the core's centre line).
+The longest bank read leg is 104 um inside its limit.
+
+The areas and lengths were set from one placement, so a placement with other settings or another netlist can move a station out of them.
+The layer limits have not yet met a routed database, so it is not known whether 20 um covers the pin climbs of the bank read nets, which have a select gate or a repeater every 58 um.
+Before timing repair the stretches of the bank read and ring buses are well over 100 um, so the stretch limit says nothing about them in CI.

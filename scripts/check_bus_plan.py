@@ -2,25 +2,30 @@ import argparse
 import os
 import re
 import statistics
-import sys
 
 import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLAN = os.path.join(ROOT, "doc/bus_plan.rst")
+BAD_PLANS = [os.path.join(ROOT, "tests/cases", name) for name in
+             ("bus_plan_unknown_column.rst", "bus_plan_unparsed_row.rst", "bus_plan_layer_m8.rst")]
 CLUSTERS = 6
 BANKS = 4
 STATION_DEPTH = 4
 CREDIT_BITS = 3
+COLUMNS = ["bus", "stages", "length (um)", "stretch (um)", "layers", "off layers (um)"]
 
-# Wire that a routed bus net may have off its planned layers, for the climb
-# from the M1 pins of the cells and the M4 pins of the macros.
-PIN_ACCESS = 20.0
-
-# Cells that the walk may pass between two stations. Anything else with a clock
-# pin, and every macro, ends the walk, so a register that nobody planned shows
-# up as a sink that cannot be reached.
+# the walk between two stations stops at these cells and at every macro
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
+
+# names that synthesis and the floorplan stages give; any other name was given
+# by timing repair, the clock tree or routing
+FLOORPLAN_NAME = re.compile(r"^(_\d+_|u_|TAP_|PHY_)")
+
+
+class PlanError(Exception):
+    pass
 
 
 def esc(name):
@@ -28,14 +33,13 @@ def esc(name):
 
 
 def read_plan(path):
-    # the check limits table of the bus plan
     if not os.path.exists(path):
-        raise SystemExit(f"check_bus_plan: {path} does not exist")
+        raise PlanError(f"{path} does not exist")
     with open(path) as plan_file:
         lines = plan_file.read().splitlines()
     start = [i for i, line in enumerate(lines) if line.strip() == ".. list-table:: Check limits"]
     if len(start) != 1:
-        raise SystemExit(f"check_bus_plan: {path} has {len(start)} check limits tables, expected 1")
+        raise PlanError(f"{path} has {len(start)} check limits tables, expected 1")
     cells = []
     for line in lines[start[0] + 1:]:
         if line.strip() == "" or line.strip().startswith(":"):
@@ -43,41 +47,43 @@ def read_plan(path):
         if not line.startswith("   "):
             break
         match = re.match(r"^   (\*| ) - (.*)$", line)
-        if not match:
-            raise SystemExit(f"check_bus_plan: unparsed line in the check limits table: {line}")
+        if not match or (match.group(1) == " " and not cells):
+            raise PlanError(f"unparsed line in the check limits table: {line.strip()}")
         if match.group(1) == "*":
             cells.append([])
-        elif not cells:
-            raise SystemExit(f"check_bus_plan: unparsed line in the check limits table: {line}")
         cells[-1].append(match.group(2).strip())
     if len(cells) < 2:
-        raise SystemExit(f"check_bus_plan: the check limits table in {path} has no rows")
+        raise PlanError(f"the check limits table in {path} has no rows")
     header, rows = cells[0], cells[1:]
-    if header != ["bus", "spacing (um)", "layers"]:
-        raise SystemExit(f"check_bus_plan: unexpected columns in the check limits table: {header}")
+    if header != COLUMNS:
+        raise PlanError(f"the check limits table has columns {header}, expected {COLUMNS}")
     limits = {}
     for row in rows:
-        if len(row) != 3:
-            raise SystemExit(f"check_bus_plan: row {row} of the check limits table has {len(row)} cells")
+        if len(row) != len(COLUMNS):
+            raise PlanError(f"row {row} of the check limits table has {len(row)} cells")
         name = row[0].strip("`")
         try:
-            spacing = float(row[1])
+            stages, length, stretch, off_layers = int(row[1]), float(row[2]), float(row[3]), float(row[5])
         except ValueError:
-            raise SystemExit(f"check_bus_plan: row {row} of the check limits table does not parse")
-        layers = row[2].split(", ")
-        if not all(re.fullmatch(r"M[1-9]", layer) for layer in layers):
-            raise SystemExit(f"check_bus_plan: bus {name} has layers {row[2]}")
-        limits[name] = {"spacing": spacing, "layers": layers}
+            raise PlanError(f"row {row} of the check limits table does not parse")
+        layers = row[4].split(", ")
+        if stages < 1:
+            raise PlanError(f"bus {name} has {stages} register stages")
+        if not all(re.fullmatch(r"M[1-7]", layer) for layer in layers):
+            raise PlanError(f"bus {name} has layers {row[4]}, and signals stay on M1 to M7")
+        limits[name] = {"stages": stages, "length": length, "stretch": stretch, "layers": layers,
+                        "off_layers": off_layers}
     return limits
 
 
 class Floorplan:
+    # station areas, found from the macros
     def __init__(self, block):
-        self.block = block
         self.dbu = block.getDbUnitsPerMicron()
         core = block.getCoreArea()
         self.core = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
-        self.mid_y = (core.yMin() + core.yMax()) // 2
+        mid_x = (core.xMin() + core.xMax()) // 2
+        mid_y = (core.yMin() + core.yMax()) // 2
         macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
         banks = {int(m.group(1)): inst.getBBox() for inst in macros
                  for m in [re.match(r"u_bank([0-3])\.", inst.getName())] if m}
@@ -85,53 +91,49 @@ class Floorplan:
         if len(banks) != BANKS or len(data) != 2 * CLUSTERS:
             raise SystemExit(f"check_bus_plan: found {len(banks)} banks and {len(data)} data macros, "
                              f"expected {BANKS} and {2 * CLUSTERS}")
-        # centre: between the faces of the two inner banks, in the middle band
-        west_face = max(box.xMax() for box in banks.values() if box.xMax() < (core.xMin() + core.xMax()) // 2)
-        east_face = min(box.xMin() for box in banks.values() if box.xMin() > (core.xMin() + core.xMax()) // 2)
-        south_top = max(box.yMax() for box in data if box.yMin() < self.mid_y)
-        north_bottom = min(box.yMin() for box in data if box.yMin() > self.mid_y)
-        self.centre = (west_face, south_top, east_face, north_bottom)
-        self.banks = banks
-        # each cluster's column: its pair of data macros, out to the middle of the next bank gap
-        pairs = {}
-        for inst in macros:
-            match = re.match(r"u_fetch([1-6])\.u_way[01]\.", inst.getName())
-            if match:
-                box = inst.getBBox()
-                x0, x1 = pairs.get(int(match.group(1)), (box.xMin(), box.xMax()))
-                pairs[int(match.group(1))] = (min(x0, box.xMin()), max(x1, box.xMax()))
-        if sorted(pairs) != list(range(1, CLUSTERS + 1)):
-            raise SystemExit(f"check_bus_plan: data macro pairs found for clusters {sorted(pairs)}")
-        self.columns = {}
-        for cluster, (x0, x1) in pairs.items():
-            west = [edge for _, edge in pairs.values() if edge <= x0]
-            east = [edge for edge, _ in pairs.values() if edge >= x1]
-            low = (x0 + max(west)) // 2 if west else self.core[0]
-            high = (x1 + min(east)) // 2 if east else self.core[2]
+        west = [box for box in banks.values() if box.xMax() < mid_x]
+        east = [box for box in banks.values() if box.xMin() > mid_x]
+        if len(west) != 2 or len(east) != 2:
+            raise SystemExit("check_bus_plan: expected two banks in each bank gap")
+        south_top = max(box.yMax() for box in data if box.yMin() < mid_y)
+        north_bottom = min(box.yMin() for box in data if box.yMin() > mid_y)
+        west_gap = ((min(box.xMin() for box in west) + max(box.xMax() for box in west)) // 2)
+        east_gap = ((min(box.xMin() for box in east) + max(box.xMax() for box in east)) // 2)
+        self.areas = {"centre": (min(box.xMax() for box in west), south_top,
+                                 max(box.xMin() for box in east), north_bottom)}
+        spans = {1: (core.xMin(), mid_x), 2: (west_gap, east_gap), 3: (mid_x, core.xMax())}
+        for cluster in range(1, CLUSTERS + 1):
+            x0, x1 = spans[(cluster - 1) % 3 + 1]
             if cluster <= 3:
-                self.columns[cluster] = (low, self.mid_y, high, self.core[3])
+                self.areas[f"reach {cluster}"] = (x0, south_top, x1, core.yMax())
             else:
-                self.columns[cluster] = (low, self.core[1], high, self.mid_y)
+                self.areas[f"reach {cluster}"] = (x0, core.yMin(), x1, north_bottom)
         die = block.getDieArea()
-        self.edges = {"west edge": (die.xMin(), die.yMin(), core.xMin(), die.yMax()),
-                      "east edge": (core.xMax(), die.yMin(), die.xMax(), die.yMax())}
+        self.areas["west edge"] = (die.xMin(), die.yMin(), core.xMin(), die.yMax())
+        self.areas["east edge"] = (core.xMax(), die.yMin(), die.xMax(), die.yMax())
 
     def area(self, name):
-        if name == "centre":
-            return self.centre
-        match = re.fullmatch(r"column ([1-6])", name)
-        if match:
-            return self.columns[int(match.group(1))]
-        match = re.fullmatch(r"bank ([0-3])", name)
-        if match:
-            box = self.banks[int(match.group(1))]
-            return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        if name in self.edges:
-            return self.edges[name]
-        raise SystemExit(f"check_bus_plan: unknown station area {name}")
+        # a list of boxes, for an area given as "A or B"
+        boxes = []
+        for part in name.split(" or "):
+            if part not in self.areas:
+                raise SystemExit(f"check_bus_plan: unknown station area {part}")
+            boxes.append(self.areas[part])
+        return boxes
+
+    def spare(self, point, box):
+        # distance to the nearest edge of the box that is not an edge of the core
+        core = self.core
+        edges = [point[0] - box[0] if box[0] > core[0] else None, box[2] - point[0] if box[2] < core[2] else None,
+                 point[1] - box[1] if box[1] > core[1] else None, box[3] - point[1] if box[3] < core[3] else None]
+        edges = [edge for edge in edges if edge is not None]
+        return min(edges) if edges else float("inf")
 
     def um(self, value):
         return value / self.dbu
+
+    def box(self, box):
+        return "x {:.1f} to {:.1f}, y {:.1f} to {:.1f}".format(*(self.um(v) for v in (box[0], box[2], box[1], box[3])))
 
 
 def pin_point(pin):
@@ -147,18 +149,35 @@ def pin_point(pin):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-def driver_of(net):
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    drivers += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-    return drivers
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-class Source:
-    # a register output, a macro pin or an input port
-    def __init__(self, kind, name, pin=None):
-        self.kind, self.name, self.pin = kind, name, pin
+def inside(point, boxes):
+    return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in boxes)
 
-    def find(self, block):
+
+def drivers(net):
+    found = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return found + [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+
+
+def pin_key(pin):
+    if isinstance(pin, odb.dbBTerm):
+        return ("port", pin.getName())
+    return (pin.getInst().getName(), pin.getMTerm().getName())
+
+
+def pin_name(pin):
+    return pin.getName() if isinstance(pin, odb.dbBTerm) else pin.getInst().getName().replace("\\", "")
+
+
+class End:
+    # a register, macro pin or port at one end of a bus bit
+    def __init__(self, kind, name, group, area, pin=None):
+        self.kind, self.name, self.group, self.area, self.pin = kind, name, group, area, pin
+
+    def find(self, block, output):
         if self.kind == "port":
             return block.findBTerm(self.name)
         inst = block.findInst(esc(self.name))
@@ -166,142 +185,141 @@ class Source:
             return None
         if self.kind == "macro":
             return inst.findITerm(self.pin)
-        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
-        return outputs[0] if len(outputs) == 1 else None
-
-
-class Sink:
-    # a register data input or an output port
-    def __init__(self, kind, name):
-        self.kind, self.name = kind, name
-
-    def find(self, block):
-        if self.kind == "port":
-            return block.findBTerm(self.name)
-        inst = block.findInst(esc(self.name))
-        if inst is None:
-            return None
-        return inst.findITerm("D") or inst.findITerm("E")
-
-
-def reg(name):
-    return Sink("reg", name)
+        if output:
+            pins = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+            return pins[0] if len(pins) == 1 else None
+        return inst.findITerm("D")
 
 
 def buses():
-    # bits as (label, source, sinks, area of the source, area of the sinks)
+    # bits as (label, source, sinks)
     found = {}
+
+    def reach(c):
+        return f"reach {c + 1}"
+
+    def between(c):
+        return f"reach {c + 1} or centre"
+
+    def station(c, field, bit=None):
+        name = f"u_crossbar.gen_station[{c}].{field}[{bit}]_reg" if field != "valid" else f"u_crossbar.fill_valid[{c}]_reg"
+        return End("reg", name, f"return station {c + 1}", reach(c))
 
     bits = []
     for bank in range(BANKS):
         for bit in range(256):
-            sinks = [reg(f"u_crossbar.gen_station[{c}].data_q[{bit}]_reg") for c in range(CLUSTERS)]
-            bits.append((f"bank {bank} rd_out[{bit}]", Source("macro", f"u_bank{bank}.u_sram.u_macro", f"rd_out[{bit}]"),
-                         sinks, f"bank {bank}", "centre"))
+            source = End("macro", f"u_bank{bank}.u_sram.u_macro", f"bank {bank}", None, f"rd_out[{bit}]")
+            bits.append((f"bank {bank} rd_out[{bit}]", source, [station(c, "data_q", bit) for c in range(CLUSTERS)]))
         for bit in range(2, 10):
-            sinks = [reg(f"u_crossbar.gen_station[{c}].line_q[{bit}]_reg") for c in range(CLUSTERS)]
-            bits.append((f"bank {bank} read_line[{bit}]", Source("reg", f"u_coalescer.read_line_q[{bank}][{bit}]_reg"),
-                         sinks, "centre", "centre"))
-        bits.append((f"bank {bank} read_valid", Source("reg", f"u_coalescer.read_valid[{bank}]_reg"),
-                     [reg(f"u_crossbar.fill_valid[{c}]_reg") for c in range(CLUSTERS)], "centre", "centre"))
-        for cluster in range(CLUSTERS):
-            bits.append((f"bank {bank} read_mask[{cluster}]", Source("reg", f"u_coalescer.read_mask_q[{bank}][{cluster}]_reg"),
-                         [reg(f"u_crossbar.fill_valid[{cluster}]_reg")], "centre", "centre"))
+            source = End("reg", f"u_coalescer.read_line_q[{bank}][{bit}]_reg", "bank read registers", "centre")
+            bits.append((f"bank {bank} read_line[{bit}]", source, [station(c, "line_q", bit) for c in range(CLUSTERS)]))
+        # the select reaches every bit of each station, and is followed to the line bits that
+        # every bank drives
+        source = End("reg", f"u_coalescer.read_valid[{bank}]_reg", "bank read registers", "centre")
+        sinks = [station(c, "valid") for c in range(CLUSTERS)]
+        sinks += [station(c, "line_q", bit) for c in range(CLUSTERS) for bit in range(2, 10)]
+        bits.append((f"bank {bank} read_valid", source, sinks))
+        for c in range(CLUSTERS):
+            source = End("reg", f"u_coalescer.read_mask_q[{bank}][{c}]_reg", "bank read registers", "centre")
+            sinks = [station(c, "valid")] + [station(c, "line_q", bit) for bit in range(2, 10)]
+            bits.append((f"bank {bank} read_mask[{c}]", source, sinks))
     found["bank_read"] = bits
 
     bits = []
     for c in range(CLUSTERS):
         unit = f"u_fetch{c + 1}"
-        station = f"u_crossbar.gen_station[{c}]"
+        group = f"fill register {c + 1}"
         for bit in range(256):
-            bits.append((f"cluster {c + 1} data[{bit}]", Source("reg", f"{station}.data_q[{bit}]_reg"),
-                         [reg(f"{unit}.fill_reg_data[{bit}]_reg")], "centre", f"column {c + 1}"))
+            sink = End("reg", f"{unit}.fill_reg_data[{bit}]_reg", group, reach(c))
+            bits.append((f"cluster {c + 1} data[{bit}]", station(c, "data_q", bit), [sink]))
         for bit in range(10):
-            bits.append((f"cluster {c + 1} line[{bit}]", Source("reg", f"{station}.line_q[{bit}]_reg"),
-                         [reg(f"{unit}.fill_reg_line[{bit}]_reg")], "centre", f"column {c + 1}"))
-        bits.append((f"cluster {c + 1} valid", Source("reg", f"u_crossbar.fill_valid[{c}]_reg"),
-                     [reg(f"{unit}.fill_reg_valid_reg")], "centre", f"column {c + 1}"))
+            sink = End("reg", f"{unit}.fill_reg_line[{bit}]_reg", group, reach(c))
+            bits.append((f"cluster {c + 1} line[{bit}]", station(c, "line_q", bit), [sink]))
+        sink = End("reg", f"{unit}.fill_reg_valid_reg", group, reach(c))
+        bits.append((f"cluster {c + 1} valid", station(c, "valid"), [sink]))
     found["return"] = bits
 
     bits = []
     for c in range(CLUSTERS):
         unit = f"u_fetch{c + 1}"
+        group = f"input station {c + 1}"
         for bit in range(10):
-            sinks = [reg(f"u_coalescer.station_line[{c}][{slot * 10 + bit}]_reg") for slot in range(STATION_DEPTH)]
-            bits.append((f"cluster {c + 1} miss_line[{bit}]", Source("reg", f"{unit}.miss_line[{bit}]_reg"),
-                         sinks, f"column {c + 1}", "centre"))
-        sinks = [reg(f"u_coalescer.station_valid[{c}][{slot}]_reg") for slot in range(STATION_DEPTH)]
-        bits.append((f"cluster {c + 1} miss_valid", Source("reg", f"{unit}.miss_valid_reg"), sinks,
-                     f"column {c + 1}", "centre"))
+            source = End("reg", f"{unit}.miss_line[{bit}]_reg", f"miss register {c + 1}", between(c))
+            sinks = [End("reg", f"u_coalescer.station_line[{c}][{slot * 10 + bit}]_reg", group, "centre")
+                     for slot in range(STATION_DEPTH)]
+            bits.append((f"cluster {c + 1} miss_line[{bit}]", source, sinks))
+        source = End("reg", f"{unit}.miss_valid_reg", f"miss register {c + 1}", between(c))
+        sinks = [End("reg", f"u_coalescer.station_valid[{c}][{slot}]_reg", group, "centre")
+                 for slot in range(STATION_DEPTH)]
+        bits.append((f"cluster {c + 1} miss_valid", source, sinks))
     found["miss_request"] = bits
 
     bits = []
     for c in range(CLUSTERS):
         unit = f"u_fetch{c + 1}"
-        sinks = [reg(f"u_coalescer.credit_count[{c}][{bit}]_reg") for bit in range(CREDIT_BITS)]
-        bits.append((f"cluster {c + 1} fill_credit", Source("reg", f"{unit}.fill_credit_reg"),
-                     sinks + [reg(f"u_coalescer.has_credit[{c}]_reg")], f"column {c + 1}", "centre"))
-        sinks = [reg(f"{unit}.station_credits[{bit}]_reg") for bit in range(CREDIT_BITS)]
-        bits.append((f"cluster {c + 1} miss_credit", Source("reg", f"u_coalescer.miss_credit[{c}]_reg"),
-                     sinks, "centre", f"column {c + 1}"))
+        group = f"credit counter {c + 1}"
+        sinks = [End("reg", f"u_coalescer.credit_count[{c}][{bit}]_reg", group, "centre") for bit in range(CREDIT_BITS)]
+        sinks += [End("reg", f"u_coalescer.{flag}[{c}]_reg", group, "centre") for flag in ("has_credit", "credit_many")]
+        source = End("reg", f"{unit}.fill_credit_reg", f"fetch credit flops {c + 1}", between(c))
+        bits.append((f"cluster {c + 1} fill_credit", source, sinks))
+        sinks = [End("reg", f"{unit}.station_credits[{bit}]_reg", f"fetch credit flops {c + 1}", between(c))
+                 for bit in range(CREDIT_BITS)]
+        source = End("reg", f"u_coalescer.miss_credit[{c}]_reg", group, "centre")
+        bits.append((f"cluster {c + 1} miss_credit", source, sinks))
     found["credit"] = bits
 
     bits = []
     for bit in range(8):
-        bits.append((f"ring_in_data[{bit}]", Source("port", f"ring_in_data[{bit}]"),
-                     [reg(f"u_ring_node.ring_out_data[{bit}]_reg")], "west edge", "centre"))
-        bits.append((f"ring_out_data[{bit}]", Source("reg", f"u_ring_node.ring_out_data[{bit}]_reg"),
-                     [Sink("port", f"ring_out_data[{bit}]")], "centre", "east edge"))
-    # ring_out_frame and in_frame have the same next state, so synthesis keeps one flop for both
-    bits.append(("ring_in_frame", Source("port", "ring_in_frame"), [reg("u_ring_node.in_frame_reg")], "west edge", "centre"))
-    bits.append(("ring_out_frame", Source("reg", "u_ring_node.in_frame_reg"), [Sink("port", "ring_out_frame")],
-                 "centre", "east edge"))
+        node = End("reg", f"u_ring_node.ring_out_data[{bit}]_reg", "ring node", "centre")
+        bits.append((f"ring_in_data[{bit}]", End("port", f"ring_in_data[{bit}]", "ring in", "west edge"), [node]))
+        bits.append((f"ring_out_data[{bit}]", node, [End("port", f"ring_out_data[{bit}]", "ring out", "east edge")]))
+    # in_frame and ring_out_frame have the same next state, so synthesis keeps one flop for both
+    node = End("reg", "u_ring_node.in_frame_reg", "ring node", "centre")
+    bits.append(("ring_in_frame", End("port", "ring_in_frame", "ring in", "west edge"), [node]))
+    bits.append(("ring_out_frame", node, [End("port", "ring_out_frame", "ring out", "east edge")]))
     found["ring"] = bits
     return found
 
 
-def trace(source_pin, sink_pin, limit=400):
-    # Walk back from the sink through combinational cells until the source is
-    # met. Returns the pins in order, driver and load alternating, or None.
+def trace(source_pin, sink_pin, stages, limit=2000):
+    # walk back from the sink to the source through combinational cells and
+    # through the D pin of at most stages - 1 registers; returns the pins in
+    # order, driver and load alternating, or None
     downstream = {}
-    queue = [sink_pin]
+    queue = [(sink_pin, 0)]
+    source = pin_key(source_pin)
     seen = 0
     while queue and seen < limit:
-        load = queue.pop(0)
+        load, passed = queue.pop(0)
         seen += 1
         net = load.getNet()
         if net is None:
             continue
-        for driver in driver_of(net):
-            if driver_key(driver) == driver_key(source_pin):
+        for driver in drivers(net):
+            if pin_key(driver) == source:
                 hops = [driver, load]
                 step = load
-                while driver_key(step) in downstream:
-                    nxt_driver, nxt_load = downstream[driver_key(step)]
-                    hops += [nxt_driver, nxt_load]
-                    step = nxt_load
+                while pin_key(step) in downstream:
+                    next_driver, next_load = downstream[pin_key(step)]
+                    hops += [next_driver, next_load]
+                    step = next_load
                 return hops
             if isinstance(driver, odb.dbBTerm):
                 continue
-            inst = driver.getInst()
-            master = inst.getMaster()
-            if master.isBlock() or SEQUENTIAL.match(master.getName()):
+            master = driver.getInst().getMaster()
+            if master.isBlock():
                 continue
-            for pin in inst.getITerms():
-                if pin.isInputSignal() and pin.getNet() is not None and driver_key(pin) not in downstream:
-                    downstream[driver_key(pin)] = (driver, load)
-                    queue.append(pin)
+            if SEQUENTIAL.match(master.getName()):
+                data = driver.getInst().findITerm("D")
+                if passed + 1 < stages and data is not None and pin_key(data) not in downstream:
+                    downstream[pin_key(data)] = (driver, load)
+                    queue.append((data, passed + 1))
+                continue
+            for pin in driver.getInst().getITerms():
+                if pin.isInputSignal() and pin.getNet() is not None and pin_key(pin) not in downstream:
+                    downstream[pin_key(pin)] = (driver, load)
+                    queue.append((pin, passed))
     return None
-
-
-def driver_key(pin):
-    if isinstance(pin, odb.dbBTerm):
-        return ("port", pin.getName())
-    return (pin.getInst().getName(), pin.getMTerm().getName())
-
-
-def inside(point, box):
-    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
 def wire_layers(net):
@@ -321,45 +339,59 @@ def wire_layers(net):
             point = decoder.getPoint()[:2]
             layer = decoder.getLayer()
             if last is not None and layer is not None:
-                length = abs(point[0] - last[0]) + abs(point[1] - last[1])
-                lengths[layer.getName()] = lengths.get(layer.getName(), 0) + length
+                lengths[layer.getName()] = lengths.get(layer.getName(), 0) + distance(point, last)
             last = point
     return lengths
 
 
-def check(block, limits, selected=None):
+def stage_of(block):
+    routed = any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
+    added = sum(1 for inst in block.getInsts() if not FLOORPLAN_NAME.match(inst.getName()))
+    return routed, added > 0
+
+
+def check(block, limits, selected=None, stretch=None, quiet=False):
+    # stretch: None to hold the spacing limit only once timing repair has added
+    # its repeaters, True or False to force it either way
     plan = Floorplan(block)
     failures = []
+    say = (lambda text: None) if quiet else print
     all_buses = buses()
-    routed = any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
-    unknown = [name for name in limits if name not in all_buses]
-    for name in unknown:
-        failures.append(f"plan: bus {name} has no bit list in the check")
-    missing = [name for name in all_buses if name not in limits]
-    for name in missing:
-        failures.append(f"plan: bus {name} has no row in the check limits table")
+    routed, repaired = stage_of(block)
+    if stretch is None:
+        stretch = repaired or routed
+    for name in limits:
+        if name not in all_buses:
+            failures.append(f"plan: bus {name} has no bit list in the check")
+    for name in all_buses:
+        if name not in limits:
+            failures.append(f"plan: bus {name} has no row in the check limits table")
 
+    for name, box in plan.areas.items():
+        say(f"area {name}: {plan.box(box)}")
+
+    places = {}
     for name, bits in all_buses.items():
         if name not in limits or (selected and name not in selected):
             continue
         limit = limits[name]
-        spacing = limit["spacing"] * plan.dbu
-        ends, worst_hop, found, layer_miss, misplaced, wired = [], (0, None), 0, {}, set(), set()
-        for label, source, sinks, source_area, sink_area in bits:
-            source_pin = source.find(block)
+        spacing = limit["stretch"] * plan.dbu
+        reach = limit["length"] * plan.dbu
+        ends, hops_seen, repeaters, layer_miss, wired = {}, [], {}, {}, set()
+        worst_hop = (0, "")
+        found = 0
+        for label, source, sinks in bits:
+            source_pin = source.find(block, output=True)
             if source_pin is None:
                 failures.append(f"{name}: {label}: no {source.kind} {source.name} {source.pin or ''}".rstrip())
                 continue
-            point = pin_point(source_pin)
-            if point is None:
+            start = pin_point(source_pin)
+            if start is None:
                 failures.append(f"{name}: {label}: {source.name} is not placed")
                 continue
-            if not inside(point, plan.area(source_area)) and source.name not in misplaced:
-                misplaced.add(source.name)
-                failures.append(f"{name}: {label}: station {source.name} at ({plan.um(point[0]):.1f}, "
-                                f"{plan.um(point[1]):.1f}) is outside the {source_area}")
+            places.setdefault(source.group, {})[source.name] = (start, source.area)
             for sink in sinks:
-                sink_pin = sink.find(block)
+                sink_pin = sink.find(block, output=False)
                 if sink_pin is None:
                     failures.append(f"{name}: {label}: no {sink.kind} {sink.name}")
                     continue
@@ -367,29 +399,31 @@ def check(block, limits, selected=None):
                 if end is None:
                     failures.append(f"{name}: {label}: {sink.name} is not placed")
                     continue
-                if not inside(end, plan.area(sink_area)) and sink.name not in misplaced:
-                    misplaced.add(sink.name)
-                    failures.append(f"{name}: {label}: station {sink.name} at ({plan.um(end[0]):.1f}, "
-                                    f"{plan.um(end[1]):.1f}) is outside the {sink_area}")
-                hops = trace(source_pin, sink_pin)
+                places.setdefault(sink.group, {})[sink.name] = (end, sink.area)
+                hops = trace(source_pin, sink_pin, limit["stages"])
                 if hops is None:
                     failures.append(f"{name}: {label}: {sink.name} is not reached from {source.name} "
-                                    f"without another register stage")
+                                    f"within {limit['stages']} register stage{'s' if limit['stages'] > 1 else ''}")
                     continue
                 found += 1
-                ends.append(abs(end[0] - point[0]) + abs(end[1] - point[1]))
+                ends.setdefault(sink.group, []).append(distance(start, end))
+                if distance(start, end) > reach:
+                    failures.append(f"length: {name}: {label}: {plan.um(distance(start, end)):.1f} um from "
+                                    f"{source.name} to {sink.name}, over {limit['length']:g} um")
                 for driver, load in zip(hops[0::2], hops[1::2]):
-                    start, stop = pin_point(driver), pin_point(load)
-                    if start is None or stop is None:
+                    here, there = pin_point(driver), pin_point(load)
+                    if here is None or there is None:
                         failures.append(f"{name}: {label}: unplaced cell on the path to {sink.name}")
                         break
-                    length = abs(stop[0] - start[0]) + abs(stop[1] - start[1])
+                    length = distance(here, there)
+                    hops_seen.append(length)
+                    if not isinstance(load, odb.dbBTerm) and REPEATER.match(load.getInst().getMaster().getName()):
+                        repeaters[load.getInst().getName()] = load.getInst().getMaster().getName()
                     if length > worst_hop[0]:
-                        worst_hop = (length, f"{label} {driver_key(driver)[0]} to {driver_key(load)[0]}")
-                    if length > spacing:
+                        worst_hop = (length, f"{label}, {pin_name(driver)} to {pin_name(load)}")
+                    if stretch and length > spacing:
                         failures.append(f"stretch: {name}: {label}: {plan.um(length):.1f} um from "
-                                        f"{driver_key(driver)[0]} to {driver_key(load)[0]}, over "
-                                        f"{limit['spacing']:.0f} um")
+                                        f"{pin_name(driver)} to {pin_name(load)}, over {limit['stretch']:g} um")
                     net = load.getNet()
                     if routed and net.getName() not in wired:
                         wired.add(net.getName())
@@ -398,24 +432,50 @@ def check(block, limits, selected=None):
                             continue
                         off = {layer: amount for layer, amount in wire_layers(net).items()
                                if layer not in limit["layers"]}
-                        if sum(off.values()) > PIN_ACCESS * plan.dbu:
+                        if sum(off.values()) > limit["off_layers"] * plan.dbu:
                             layer_miss[net.getName()] = off
         if found == 0:
             failures.append(f"{name}: no bits found")
             continue
-        median = statistics.median(ends)
-        line = (f"{name}: {len(bits)} bits, {found} paths, end to end worst {plan.um(max(ends)):.1f} um, "
-                f"typical {plan.um(median):.1f} um, longest stretch {plan.um(worst_hop[0]):.1f} um "
-                f"({worst_hop[1]}), limit {limit['spacing']:.0f} um")
-        print(line)
+        say(f"{name}: {len(bits)} bits, {found} paths, within {limit['stages']} stage"
+            f"{'s' if limit['stages'] > 1 else ''}")
+        for group, lengths in ends.items():
+            say(f"{name}: to {group}: {len(lengths)} paths, end to end worst {plan.um(max(lengths)):.1f} um, "
+                f"median {plan.um(statistics.median(lengths)):.1f} um, limit {limit['length']:g} um")
+        held = "held" if stretch else "not held before timing repair"
+        say(f"{name}: {len(hops_seen)} stretches, longest {plan.um(worst_hop[0]):.1f} um ({worst_hop[1]}), "
+            f"mean {plan.um(statistics.mean(hops_seen)):.1f} um, limit {limit['stretch']:g} um {held}")
+        masters = {}
+        for master in repeaters.values():
+            masters[master] = masters.get(master, 0) + 1
+        listed = ", ".join(f"{master} {count}" for master, count in sorted(masters.items(), key=lambda m: -m[1])[:6])
+        say(f"{name}: {len(repeaters)} buffers and inverters on the paths{': ' + listed if listed else ''}")
         if routed:
-            print(f"{name}: layers {', '.join(limit['layers'])}, {len(wired)} nets, "
-                  f"{len(layer_miss)} with more than {PIN_ACCESS:.0f} um off them")
+            say(f"{name}: layers {', '.join(limit['layers'])}, {len(wired)} nets, "
+                f"{len(layer_miss)} with more than {limit['off_layers']:g} um off them")
             for net_name, off in layer_miss.items():
                 listed = ", ".join(f"{plan.um(amount):.1f} um on {layer}" for layer, amount in sorted(off.items()))
                 failures.append(f"layers: {name}: net {net_name} has {listed}, off the plan's layers")
         else:
-            print(f"{name}: layers not checked, the database has no routed wires")
+            say(f"{name}: layers not held, the database has no routed wires")
+
+    for group, members in places.items():
+        area = next(iter(members.values()))[1]
+        if area is None:
+            continue
+        boxes = plan.area(area)
+        points = [point for point, _ in members.values()]
+        span = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points),
+                max(p[1] for p in points))
+        outside = sorted(member for member, (point, _) in members.items() if not inside(point, boxes))
+        spare = min((max(plan.spare(point, box) for box in boxes if inside(point, [box]))
+                     for point in points if inside(point, boxes)), default=None)
+        margin = f", {plan.um(spare):.1f} um inside at the nearest" if spare is not None else ""
+        say(f"station {group}: {len(members)} pins at {plan.box(span)}, {len(outside)} outside {area}{margin}")
+        for member in outside:
+            point = members[member][0]
+            failures.append(f"area: {member} at ({plan.um(point[0]):.1f}, {plan.um(point[1]):.1f}) "
+                            f"is outside {area}")
     return failures
 
 
@@ -433,7 +493,6 @@ def load(path):
 
 
 def far_corner(block, inst):
-    # the core corner farthest from the cell
     core = block.getCoreArea()
     box = inst.getBBox()
     x = core.xMin() if box.xMin() > (core.xMin() + core.xMax()) // 2 else core.xMax() - box.getDX()
@@ -446,9 +505,25 @@ def move(inst, x, y):
     inst.setLocation(x, y)
 
 
+def find(block, name):
+    inst = block.findInst(esc(name))
+    if inst is None:
+        raise SystemExit(f"check_bus_plan: self-test needs {name}, which the database does not have")
+    return inst
+
+
 def station_to_corner(block, limits):
-    inst = block.findInst(esc("u_crossbar.gen_station[2].data_q[5]_reg"))
+    inst = find(block, "u_crossbar.gen_station[2].data_q[5]_reg")
     move(inst, *far_corner(block, inst))
+
+
+def input_station_to_corner(block, limits):
+    inst = find(block, "u_coalescer.station_line[4][3]_reg")
+    move(inst, *far_corner(block, inst))
+
+
+def short_length(block, limits):
+    limits["bank_read"]["length"] = 100.0
 
 
 def unknown_bus(block, limits):
@@ -456,58 +531,96 @@ def unknown_bus(block, limits):
 
 
 def renamed_register(block, limits):
-    block.findInst(esc("u_fetch3.fill_reg_data[17]_reg")).rename("u_fetch3.fill_reg_data_17_reg")
+    find(block, "u_fetch3.fill_reg_data[17]_reg").rename("u_fetch3.fill_reg_data_17_reg")
 
 
 def extra_stage(block, limits):
-    # a second flop between return station 4 and cluster 5's fill register
-    fill = block.findInst(esc("u_fetch5.fill_reg_data[40]_reg"))
+    # a second flop between return station 5 and its fill register
+    fill = find(block, "u_fetch5.fill_reg_data[40]_reg")
     data = fill.findITerm("D")
     net = data.getNet()
     data.disconnect()
     flop = odb.dbInst.create(block, fill.getMaster(), "extra_stage_reg")
     between = odb.dbNet.create(block, "extra_stage_q")
     flop.findITerm("D").connect(net)
-    flop.findITerm("QN").connect(between)
+    [iterm for iterm in flop.getITerms() if iterm.isOutputSignal()][0].connect(between)
     flop.findITerm("CLK").connect(fill.findITerm("CLK").getNet())
     data.connect(between)
     move(flop, *fill.getLocation())
 
 
 def long_stretch(block, limits):
-    # the first cell after return station 0, bit 0, moved across the core
-    source = block.findInst(esc("u_crossbar.gen_station[0].data_q[0]_reg"))
-    sink = block.findInst(esc("u_fetch1.fill_reg_data[0]_reg")).findITerm("D")
-    output = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()][0]
-    repeater = trace(output, sink)[1].getInst()
-    move(repeater, *far_corner(block, repeater))
+    # the first cell after return station 1, bit 0, moved to the far corner
+    source = find(block, "u_crossbar.gen_station[0].data_q[0]_reg")
+    source = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()][0]
+    sink = find(block, "u_fetch1.fill_reg_data[0]_reg").findITerm("D")
+    hops = trace(source, sink, 1)
+    if hops is None or len(hops) < 4:
+        raise SystemExit("check_bus_plan: self-test needs a cell between return station 1 and its fill register")
+    cell = hops[1].getInst()
+    move(cell, *far_corner(block, cell))
 
 
 def wrong_layer(block, limits):
     # one bus net given an M8 wire, which also makes the database count as routed
-    sink = block.findInst(esc("u_fetch2.fill_reg_data[3]_reg")).findITerm("D")
-    net = sink.getNet()
-    wire = odb.dbWire.create(net)
+    sink = find(block, "u_fetch2.fill_reg_data[3]_reg").findITerm("D")
+    wire = odb.dbWire.create(sink.getNet())
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     encoder.newPath(block.getTech().findLayer("M8"), "ROUTED")
     x, y = pin_point(sink)
     encoder.addPoint(x, y)
-    encoder.addPoint(x + 60000, y)
+    encoder.addPoint(x + 60 * block.getDbUnitsPerMicron(), y)
     encoder.end()
 
 
-# Each case must be seen by a message that names what it broke, because the
-# design itself may already break the plan elsewhere.
+# A case counts as caught only by a failure that names what it broke and that
+# the unchanged database does not give, because that one may break the plan too.
 SELF_TESTS = [
-    ("return station 2 bit 5 in the far corner", station_to_corner, ["return"],
-     "u_crossbar.gen_station[2].data_q[5]_reg at"),
-    ("a bus name that the check does not know", unknown_bus, ["return"], "plan: bus return_bus"),
-    ("a fill register under another name", renamed_register, ["return"], "no reg u_fetch3.fill_reg_data[17]_reg"),
-    ("a register stage added on a return bit", extra_stage, ["return"], "u_fetch5.fill_reg_data[40]_reg is not reached"),
-    ("a return repeater across the core", long_stretch, ["return"], "stretch: return: cluster 1 data[0]:"),
-    ("a return net routed on M8", wrong_layer, ["return"], "um on M8"),
+    ("return station 3 bit 5 in the far corner", station_to_corner, ["return"], None,
+     "area: u_crossbar.gen_station[2].data_q[5]_reg at"),
+    ("input station 5 bit 3 in the far corner", input_station_to_corner, ["miss_request"], None,
+     "area: u_coalescer.station_line[4][3]_reg at"),
+    ("a bank read length limit of 100 um", short_length, ["bank_read"], None, "length: bank_read:"),
+    ("a bus name that the check does not know", unknown_bus, ["return"], None, "plan: bus return_bus"),
+    ("a fill register under another name", renamed_register, ["return"], None,
+     "no reg u_fetch3.fill_reg_data[17]_reg"),
+    ("a register stage added on a return bit", extra_stage, ["return"], None,
+     "u_fetch5.fill_reg_data[40]_reg is not reached"),
+    ("a return cell moved across the core", long_stretch, ["return"], True, "stretch: return: cluster 1 data[0]:"),
+    ("a return net routed on M8", wrong_layer, ["return"], None, "um on M8"),
 ]
+
+
+def self_test(path, limits):
+    missed = 0
+    baselines = {}
+    for title, mutate, selected, stretch, expect in SELF_TESTS:
+        key = (tuple(selected), stretch)
+        if key not in baselines:
+            database = load(path)
+            baselines[key] = set(check(database.getChip().getBlock(), limits, selected, stretch, quiet=True))
+            odb.dbDatabase.destroy(database)
+        database = load(path)
+        block = database.getChip().getBlock()
+        copy = {name: dict(value) for name, value in limits.items()}
+        mutate(block, copy)
+        failures = check(block, copy, selected, stretch, quiet=True)
+        hit = [failure for failure in failures if expect in failure and failure not in baselines[key]]
+        print(f"self-test {title}: {'caught' if hit else 'MISSED'}{' (' + hit[0] + ')' if hit else ''}")
+        missed += not hit
+        odb.dbDatabase.destroy(database)
+    for path in BAD_PLANS:
+        try:
+            read_plan(path)
+            print(f"self-test plan {os.path.basename(path)}: MISSED, it was read")
+            missed += 1
+        except PlanError as error:
+            print(f"self-test plan {os.path.basename(path)}: caught ({error})")
+    total = len(SELF_TESTS) + len(BAD_PLANS)
+    if missed:
+        raise SystemExit(f"check_bus_plan: self-test missed {missed} of {total} bad inputs")
+    print(f"check_bus_plan: self-test caught all {total} bad inputs")
 
 
 def main():
@@ -516,27 +629,25 @@ def main():
     parser.add_argument("--plan", default=PLAN)
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
-    limits = read_plan(args.plan)
+    try:
+        limits = read_plan(args.plan)
+    except PlanError as error:
+        raise SystemExit(f"check_bus_plan: {error}")
 
     if args.self_test:
-        missed = 0
-        for title, mutate, selected, expect in SELF_TESTS:
-            database = load(args.placed)
-            block = database.getChip().getBlock()
-            copy = {name: dict(value) for name, value in limits.items()}
-            mutate(block, copy)
-            failures = check(block, copy, selected)
-            hit = [failure for failure in failures if expect in failure]
-            print(f"self-test {title}: {'caught' if hit else 'MISSED'}{' (' + hit[0] + ')' if hit else ''}")
-            missed += not hit
-            odb.dbDatabase.destroy(database)
-        if missed:
-            raise SystemExit(f"check_bus_plan: self-test missed {missed} of {len(SELF_TESTS)} bad inputs")
-        print(f"check_bus_plan: self-test caught all {len(SELF_TESTS)} bad inputs")
+        self_test(args.placed, limits)
         return
 
     database = load(args.placed)
-    failures = check(database.getChip().getBlock(), limits)
+    block = database.getChip().getBlock()
+    routed, repaired = stage_of(block)
+    if routed:
+        print("stage: routed, so stations, stages, lengths, stretches and layers are held")
+    elif repaired:
+        print("stage: placed after timing repair, so stations, stages, lengths and stretches are held")
+    else:
+        print("stage: placed before timing repair, so stations, stages and lengths are held")
+    failures = check(block, limits)
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:

@@ -95,3 +95,14 @@ reason = "scan chains are stitched after placement, and the RTL only declares th
 
 [power]
 workload = "test=workload"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "fetch_unit"
+text = ["end else if (command_op == OpLock || command_op == OpUnlock) begin"]
+reason = "The else arm needs command op code 3. cmd_valid is raised only for LOCK, UNLOCK and INVALIDATE (codes 0 to 2), and command_op is copied from cmd_op in the idle cycle that sees cmd_valid, so the drain never holds code 3. The same text also matches the elsif arm of that line, which is reached."
+
+[[coverage.exclude]]
+module = "fetch_unit"
+text = ["default: begin"]
+reason = "command_state is reset to CmdIdle and is loaded only from command_state_next, which is always one of the ten named states, and each of those has its own case item."

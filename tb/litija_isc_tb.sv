@@ -1445,6 +1445,11 @@ module litija_isc_tb;
           worst_miss = last_fill_latency[c][0];
         $display("cluster%0d miss of line 0x%03h: reply %0d, fill %0d cycles", c + 1, miss_line,
                  last_latency[c][0], last_fill_latency[c][0]);
+
+        // a lone miss follows the pipeline to the port at edge 8, and a hit that is ready then gives way to it
+        if (last_fill_latency[c][0] != 8)
+          fail($sformatf("cluster%0d fill of a lone miss transferred at edge %0d, the pipeline gives 8", c + 1,
+                         last_fill_latency[c][0]));
         cycles(20);
       end
       measure_latency = 0;
@@ -1609,6 +1614,7 @@ module litija_isc_tb;
     int replies_before;
     int status;
     bit hit;
+    int fill_before [8];
     for (int c = 0; c < cluster_count; c++) begin
       pool_size[c] = 0;
       for (int k = 0; k < 24; k++)
@@ -1668,6 +1674,38 @@ module litija_isc_tb;
     data = random_line_data();
     ring_write(make_line(13, 56), data, "WRITE after the ring reset");
     access(4, 0, make_line(13, 56), 0, 1, hit, "line written after the ring reset");
+
+    // ring reset while the core runs a LOCK that waits for its fill. The LOCK may finish or not, but the
+    // next command must get its own answer.
+    stop_traffic(2);
+    cycles(20);
+    wake_mode[2] = LOW;
+    for (int t = 0; t < 5; t++) begin
+      fill_before[t] = fill_seq[2][t];
+      direct(2, t, make_line(14, 56 + t));
+    end
+    cycles(30);
+    ring_claim();
+    tx_frame[0] = header(OP_LOCK, 0, 0, 0);
+    tx_frame[1] = 8'd2;
+    tx_frame[2] = 8'(make_line(14, 61));
+    tx_frame[3] = {6'd0, 2'(make_line(14, 61) >> 8)};
+    tx_length = 4;
+    ring_send(1, "LOCK cut by a ring reset");
+    ring_check(0, status, "LOCK cut by a ring reset");
+    ring_cycles(6);
+    ring_rst_n = 1'b0;
+    ring_cycles(5);
+    ring_rst_n = 1'b1;
+    ring_cycles(4);
+    ring_claimed = 0;
+    cycles(40);
+    wake_mode[2] = HIGH;
+    for (int t = 0; t < 5; t++)
+      wait_fill(2, t, fill_before[t], "fills held while a LOCK was cut by a ring reset");
+    drain("LOCK cut by a ring reset");
+    check_counters("after a LOCK cut by a ring reset");
+    ring_lock(OP_UNLOCK, 2, make_line(14, 61), flags, "UNLOCK after a LOCK cut by a ring reset");
     drain("ring reset");
   endtask
 
@@ -1676,6 +1714,8 @@ module litija_isc_tb;
     bit hit;
     int first_fill;
     int second_fill;
+    int held_fill [12];
+    int waited;
     for (int c = 0; c < cluster_count; c++) begin
       pool_size[c] = 0;
       for (int s = 0; s < 12; s++)
@@ -1759,6 +1799,34 @@ module litija_isc_tb;
     cycles(8);
     for (int c = 0; c < cluster_count; c++)
       access(c, 0, make_line(15, 40 + c), 1, 1, hit, "fill written after the hit stream stopped");
+
+    // cluster3 holds wake_ready low with twelve misses in bank 0, enough to fill that bank's line table.
+    // cluster4 then misses on one of those lines and on another line of the bank, and both of its fills
+    // must arrive while cluster3 still holds.
+    drain("before a full bank table");
+    wake_mode[2] = LOW;
+    for (int k = 0; k < 12; k++) begin
+      held_fill[k] = fill_seq[2][k];
+      direct(2, k, make_line(9, 4 * k));
+    end
+    cycles(80);
+    first_fill = fill_seq[3][0];
+    second_fill = fill_seq[3][1];
+    direct(3, 0, make_line(9, 4 * 7));
+    direct(3, 1, make_line(10, 4));
+    waited = 0;
+    while ((fill_seq[3][0] == first_fill || fill_seq[3][1] == second_fill) && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 300)
+      fail("cluster4 fills blocked while cluster3 holds wake_ready low over a full bank table");
+    else
+      $display("cluster4 fills beside a full bank table of cluster3: both within %0d cycles", waited);
+    wake_mode[2] = HIGH;
+    for (int k = 0; k < 12; k++)
+      wait_fill(2, k, held_fill[k], "fills held over a full bank table");
+    drain("full bank table");
   endtask
 
   // replacement and lock rules, run on one cluster; six of these run side by side
@@ -1864,6 +1932,18 @@ module litija_isc_tb;
     ring_lock(OP_UNLOCK, c, make_line(1, 17), flags, "UNLOCK");
     ring_lock(OP_UNLOCK, c, make_line(2, 17), flags, "UNLOCK");
     ring_lock(OP_UNLOCK, c, held_line, flags, "UNLOCK");
+
+    // mirror case, with the first line locked and the line hit last cleared by INVALIDATE
+    settle(c, 8, make_line(1, 9), "first line of a set");
+    settle(c, 8, make_line(2, 9), "second line of a set");
+    ring_lock(OP_LOCK, c, make_line(1, 9), flags, "LOCK of the first line");
+    access(c, 8, make_line(2, 9), 1, 1, hit, "second line made most recent");
+    ring_invalidate(c, "INVALIDATE empties the way of the second line");
+    ring_lock(OP_UNLOCK, c, make_line(1, 9), flags, "UNLOCK of the first line");
+    access(c, 8, make_line(3, 9), 0, 1, hit, "fill into a set with an empty way");
+    cycles(10);
+    access(c, 8, make_line(1, 9), 1, 1, hit, "valid line kept while the other way was empty");
+    access(c, 8, make_line(3, 9), 1, 1, hit, "fill written into the empty way");
   endtask
 
   task automatic run_replacement();
@@ -2008,7 +2088,144 @@ module litija_isc_tb;
       cycles(8);
     end
     access(0, 0, make_line(5, 9), 1, 1, hit, "line locked under traffic");
+
+    // LOCK of an absent line behind 0 to 7 waiting misses, the last with a full miss table
+    for (int waiting = 0; waiting < 8; waiting++)
+      lock_behind_misses(3, waiting, 10 + waiting, "LOCK of an absent line behind waiting misses");
+    for (int other = 0; other < cluster_count; other++)
+      if (other != 3)
+        lock_behind_misses(other, other + 1, 10 + other, "LOCK of an absent line behind waiting misses");
+
+    // LOCK of a line whose waiting miss an INVALIDATE marked as not to be cached
+    lock_after_invalidate(4, make_line(11, 20));
+    lock_after_invalidate(1, make_line(11, 27));
+
+    // a LOCK fill that locks the second way while the next fill of that set waits behind it
+    for (int k = 0; k < 3; k++)
+      lock_fill_ahead_of_fill(4, 50 + k);
     drain("locks");
+  endtask
+
+  // held replies stall the lookups, so the LOCK fill cannot be written before the later fill of its set has
+  // reached the fill buffer. The later fill then enters the output register at the edge that writes the
+  // LOCK fill, and must find both ways locked.
+  task automatic lock_fill_ahead_of_fill(input int c, input int set);
+    logic [7:0] flags;
+    bit hit;
+    int kept;
+    int locked;
+    int later;
+    int fill_before;
+    int waited;
+    kept = make_line(1, set);
+    locked = make_line(2, set);
+    later = make_line(3, set);
+    settle(c, 0, kept, "line locked first");
+    for (int k = 0; k < 4; k++)
+      settle(c, 0, make_line(5, (set + 4 + k) % 64), "line that hits while replies are held");
+    ring_lock(OP_LOCK, c, kept, flags, "LOCK of the first way");
+    fill_before = fill_seq[c][1];
+    fork
+      ring_lock(OP_LOCK, c, locked, flags, "LOCK that locks the second way");
+      begin
+        waited = 0;
+        while (s_req_ready[c] === 1'b1 && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        rsp_mode[c] = LOW;
+        direct(c, 1, later);
+        for (int k = 0; k < 4; k++)
+          direct(c, 2 + k, make_line(5, (set + 4 + k) % 64));
+        cycles(40);
+        rsp_mode[c] = HIGH;
+      end
+    join
+    if (flags[REFUSED])
+      fail($sformatf("cluster%0d LOCK into the last free way of set %0d refused", c + 1, set));
+    wait_fill(c, 1, fill_before, "fill behind a LOCK fill");
+    cycles(10);
+    access(c, 1, later, 0, 1, hit, "line of a set whose ways are both locked");
+    for (int tag = 6; tag < 9; tag++) begin
+      access(c, 1, make_line(tag, set), 0, 1, hit, "set thrash with both ways locked");
+      cycles(8);
+    end
+    access(c, 0, kept, 1, 1, hit, "first locked line");
+    access(c, 0, locked, 1, 1, hit, "second locked line");
+    ring_lock(OP_UNLOCK, c, kept, flags, "UNLOCK");
+    ring_lock(OP_UNLOCK, c, locked, flags, "UNLOCK");
+  endtask
+
+  // five held fills use every fill place, so the misses behind them keep their entries and the LOCK takes the next
+  task automatic lock_behind_misses(input int c, input int waiting, input int set, input string what);
+    logic [7:0] flags;
+    int fill_before [16];
+    bit hit;
+    int target;
+    target = make_line(12, set);
+    wake_mode[c] = LOW;
+    for (int t = 0; t < 5; t++) begin
+      fill_before[t] = fill_seq[c][t];
+      direct(c, t, make_line(7 + waiting, 56 + t));
+    end
+    cycles(30);
+    for (int t = 5; t < waiting + 5; t++) begin
+      fill_before[t] = fill_seq[c][t];
+      direct(c, t, make_line(7 + waiting, 48 + t - 5));
+    end
+    cycles(20);
+    fork
+      ring_lock(OP_LOCK, c, target, flags, what);
+      begin
+        cycles(120);
+        wake_mode[c] = HIGH;
+      end
+    join
+    if (flags[REFUSED])
+      fail($sformatf("cluster%0d %s refused (%0d misses waiting)", c + 1, what, waiting));
+    for (int t = 0; t < waiting + 5; t++)
+      wait_fill(c, t, fill_before[t], what);
+    cycles(8);
+    for (int tag = 13; tag < 16; tag++) begin
+      access(c, 20, make_line(tag, set), -1, 1, hit, "set thrash around a lock");
+      cycles(8);
+    end
+    access(c, 20, target, 1, 1, hit, $sformatf("%s (%0d misses waiting)", what, waiting));
+    ring_lock(OP_UNLOCK, c, target, flags, "UNLOCK");
+  endtask
+
+  task automatic lock_after_invalidate(input int c, input int target);
+    logic [7:0] flags;
+    int fill_before [8];
+    bit hit;
+    wake_mode[c] = LOW;
+    for (int t = 0; t < 5; t++) begin
+      fill_before[t] = fill_seq[c][t];
+      direct(c, t, make_line(15, 56 + t));
+    end
+    cycles(30);
+    fill_before[5] = fill_seq[c][5];
+    direct(c, 5, target);
+    cycles(20);
+    ring_invalidate(c, "INVALIDATE while a miss waits for a fill credit");
+    fork
+      ring_lock(OP_LOCK, c, target, flags, "LOCK of a line whose miss is not to be cached");
+      begin
+        cycles(120);
+        wake_mode[c] = HIGH;
+      end
+    join
+    if (flags[REFUSED])
+      fail($sformatf("cluster%0d LOCK of a line whose miss is not to be cached refused", c + 1));
+    for (int t = 0; t < 6; t++)
+      wait_fill(c, t, fill_before[t], "fills outstanding at INVALIDATE");
+    cycles(8);
+    for (int tag = 12; tag < 15; tag++) begin
+      access(c, 20, make_line(tag, target & 63), -1, 1, hit, "set thrash around a lock");
+      cycles(8);
+    end
+    access(c, 20, target, 1, 1, hit, "line locked after its uncached fill passed");
+    ring_lock(OP_UNLOCK, c, target, flags, "UNLOCK");
   endtask
 
   task automatic run_ring();
@@ -2172,6 +2389,23 @@ module litija_isc_tb;
       ring_read(flags, counter, "COUNT of every cluster");
       if (counter != 32'(miss_replies[c]))
         fail($sformatf("COUNT of cluster%0d gave %0d, %0d miss replies were seen", c + 1, counter, miss_replies[c]));
+    end
+
+    // READ frames that end early or run long are taken and set malformed, which the next command clears
+    for (int length = 3; length <= 8; length += 5) begin
+      tx_frame[0] = header(OP_READ, 0, 0, 0);
+      for (int i = 1; i < length; i++)
+        tx_frame[i] = 8'(8'h60 + i);
+      tx_length = length;
+      ring_send(1, "READ of the wrong length");
+      ring_check(0, status, "READ of the wrong length");
+      ring_read(flags, counter, "READ after a READ of the wrong length");
+      if (!flags[MALFORMED])
+        fail($sformatf("READ frame of %0d bytes did not set malformed", length));
+      ring_simple(OP_COUNT, 2, 0, "COUNT clears malformed");
+      ring_read(flags, counter, "COUNT clears malformed");
+      if (flags[MALFORMED])
+        fail("malformed not cleared by the next command");
     end
   endtask
 
@@ -2450,6 +2684,7 @@ module litija_isc_tb;
       cycles(250);
       drain("shared flood");
     end
+
     $display("fairness: longest wait of a single miss behind the floods %0d cycles", worst_victim);
   endtask
 

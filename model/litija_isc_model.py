@@ -73,6 +73,7 @@ class FetchUnit:
         self.credits = FILL_CREDITS
         self.counter = 0
         self.lock_pending = None
+        self.lock_after = None
         self.data = {}
 
     def find(self, line):
@@ -188,6 +189,10 @@ class Block:
         unit = self.units[cluster]
         entry = unit.miss_table.pop(line)
         unit.credits -= 1
+        if unit.lock_after == line:
+            # the marked fill has gone, so the waiting LOCK fetches the line again
+            unit.lock_after = None
+            self.start_lock(unit, cluster, line)
         fill = Fill(line, entry.mask, self.store[line], entry.lock_request, entry.uncached)
         if entry.mask == 0:
             # a LOCK fetch with no thread waiting goes straight to the write buffer
@@ -273,14 +278,13 @@ class Block:
             if all(w.lock for w in unit.sets[set_of(line)]):
                 self.refused = True
                 return "refused"
-            entry = unit.miss_table.get(line)
-            if entry is None:
-                entry = MissEntry(line)
-                unit.miss_table[line] = entry
-                self.coalesce(cluster, line)
-            entry.lock_request = True
-            unit.lock_pending = line
             self.busy = True
+            entry = unit.miss_table.get(line)
+            if entry is not None and entry.uncached:
+                # the INVALIDATE that marked this fill must stay in force, so the LOCK waits for a fill of its own
+                unit.lock_after = line
+                return "waiting"
+            self.start_lock(unit, cluster, line)
             return "fetching"
         if op == OP_UNLOCK:
             way = unit.find(line)
@@ -302,6 +306,15 @@ class Block:
             self.reply_counter = unit.counter
             return "%d" % unit.counter
         raise ValueError("op %d is not a core command" % op)
+
+    def start_lock(self, unit, cluster, line):
+        entry = unit.miss_table.get(line)
+        if entry is None:
+            entry = MissEntry(line)
+            unit.miss_table[line] = entry
+            self.coalesce(cluster, line)
+        entry.lock_request = True
+        unit.lock_pending = line
 
     def reply_register(self):
         flags = int(self.busy) | int(self.refused) << 1 | int(self.dropped) << 2 | int(self.malformed) << 3

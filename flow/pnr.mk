@@ -81,7 +81,7 @@ floorplan: $(B)/2_floorplan.odb
 gpl: $(B)/3_1_gpl.odb
 place: $(B)/3_place.odb $(B)/3_place.png $(B)/3_place_paths.rpt
 
-$(B)/2_1_init.stamp: FORCE
+$(B)/2_1_init.stamp: $(SYNTH_VERILOG) FORCE
 	$(call stamp,$(SYNTH_VERILOG) $(FLOW_DIR)/floorplan.tcl,$(LEF_FILES) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MIN_WIDTH) $(DIE_MARGIN) $(TAP_DISTANCE) $(TAP_CELL_NAME) $(PLACE_SITE))
 $(B)/2_1_init.odb: $(B)/2_1_init.stamp
 	$(call run_stage,,$(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl)

@@ -83,7 +83,7 @@ Edge 0 is the edge at which a request transfers.
      - centre
    * - 5
      - bank read, 4:1 select, return station
-     - centre
+     - bank to the cluster's reach
    * - 6
      - fill register
      - fetch unit
@@ -94,7 +94,8 @@ Edge 0 is the edge at which a request transfers.
      - fill transfers at the port
      - port
 
-The round trip has three register stations: the input station and the return station at the centre, and the fill register in the fetch unit.
+The round trip has three register stations: the input station at the centre, the return station in the cluster's reach, and the fill register in the fetch unit.
+The return station sits near its cluster, so the long wire from the banks falls in the bank read cycle and the return cycle is short (see the bus plan).
 
 Fetch unit
 ----------
@@ -422,7 +423,7 @@ Each macro covers M1 to M4 over its whole area.
    * - south edge, 46.8 um
      - west to east: cluster 4 pair, bank 2 beside bank 0's column, cluster 5 pair, bank 3 beside bank 1's column, cluster 6 pair
    * - middle, about 69 um
-     - fetch logic of clusters 4 to 6 at their channels' mouths; at the centre the coalescer, the crossbar and its return stations, the ring node and the store control; fetch logic of clusters 1 to 3 at their channels' mouths
+     - fetch logic of clusters 4 to 6 at their channels' mouths; at the centre the coalescer, the crossbar's select, the ring node and the store control, with each cluster's return station towards its own channel; fetch logic of clusters 1 to 3 at their channels' mouths
    * - north edge, 46.8 um
      - west to east: cluster 1 pair, bank 0, cluster 2 pair, bank 1, cluster 3 pair
 
@@ -505,7 +506,7 @@ The SRAM views are typical-only abstracts, so their 218 ps read is taken as 240 
      - wire and one flop
    * - arbitration: station heads and bank tables to the bank address, about 100 um
      - about 600 ps after derates
-   * - bank read, 4:1 select, return station
-     - 240 ps macro, about 150 um of wire
-   * - return station to fill register, up to about 250 um
+   * - bank read, 4:1 select, return station, up to about 450 um
+     - 240 ps macro, about 650 ps for the select and the repeated wire
+   * - return station to fill register, up to about 80 um
      - wire only

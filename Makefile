@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PLACED_ODB ?= $(BUILD_DIR)/3_2_stitch.odb
 CHAIN_LIST ?= $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: synth synth-units bench signoff four-state scan-shift vt-share bus-plan ci ci-function ci-model ci-synth ci-four-state ci-gpl ci-early ci-floorplan
+.PHONY: synth synth-units bench signoff $(SIGNOFF_STEPS) four-state scan-shift vt-share bus-plan ci ci-function ci-model ci-synth ci-four-state ci-gpl ci-early ci-floorplan ci-bus-plan
 
 # synthesis
 synth: $(SYNTH_VERILOG)
@@ -49,17 +49,59 @@ $(UNIT_DIR)/%.stat: $(RTL_FILES) design.json flow/synth.tcl flow/config.mk
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-signoff: $(FINAL_ODB) $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
+# The whole sign-off run, then the project's own checks on the routed design.
+# Every step runs even after a failure, so that one run lists every miss.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+SIGNOFF_STEPS := signoff-run signoff-scan-shift signoff-four-state signoff-floorplan signoff-bus-plan signoff-vt-share signoff-clocks
+
+signoff: $(FINAL_ODB) $(FINAL_GDS) $(FINAL_VERILOG)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
+
+signoff-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) CHAIN_LIST=$(SCAN_CHAIN_FINAL)
+
+signoff-four-state:
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL_VERILOG) \
+	  FOUR_STATE_DIR=$(BUILD_DIR)/four_state_final
+
+signoff-floorplan:
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --self-test --chains $(SCAN_CHAIN_FINAL) $(FINAL_ODB)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --chains $(SCAN_CHAIN_FINAL) $(FINAL_ODB)
+
+signoff-bus-plan:
+	$(MAKE) --no-print-directory bus-plan BUS_ODB=$(FINAL_ODB)
+
+signoff-vt-share:
+	$(MAKE) --no-print-directory vt-share VT_ODB=$(FINAL_ODB)
+
+signoff-clocks:
+	$(MAKE) --no-print-directory clock_report CLOCK_DB=$(FINAL_ODB) CLOCK_PARASITICS=extracted
 
 # four-state run
 # No control output of the netlist may be unknown once reset has acted. The
 # same run without a reset must fail, which shows that the check sees an X.
 FOUR_STATE_NETLIST ?= $(SYNTH_VERILOG)
 
+FOUR_STATE_DIR ?= $(BUILD_DIR)/four_state
+
 four-state: $(FOUR_STATE_NETLIST)
-	scripts/four_state.sh $(FOUR_STATE_NETLIST) $(BUILD_DIR)/four_state
-	@if scripts/four_state.sh $(FOUR_STATE_NETLIST) $(BUILD_DIR)/four_state_unreset +no_reset > /dev/null; then \
+	scripts/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)
+	@if scripts/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)_unreset +no_reset > /dev/null; then \
 	  echo "four-state: the run without a reset passed, so the check sees no X"; exit 1; \
 	else \
 	  echo "four-state: the run without a reset failed, as it must"; \
@@ -88,17 +130,16 @@ vt-share: $(VT_ODB)
 	$(OPENROAD) -python -exit scripts/check_vt_share.py --self-test $(VT_ODB)
 
 # bus plan
-# Not in CI yet: the placed design still has return stations and fetch
-# registers outside the areas the bus plan gives them.
 BUS_ODB ?= $(BUILD_DIR)/3_place.odb
 
 bus-plan: $(BUS_ODB)
 	$(OPENROAD) -python -exit scripts/check_bus_plan.py --self-test $(BUS_ODB)
+	$(OPENROAD) -python -exit scripts/check_bus_plan.py $(BUS_ODB)
 
 # ci
 # Every step runs even after a failure, so that one run lists all that broke.
 # The model's tests are a step once tests/test_model.py exists.
-CI_STEPS := ci-function $(if $(wildcard tests/test_model.py),ci-model) ci-synth ci-four-state ci-gpl ci-early ci-floorplan
+CI_STEPS := ci-function $(if $(wildcard tests/test_model.py),ci-model) ci-synth ci-four-state ci-gpl ci-early ci-floorplan ci-bus-plan
 
 ci:
 	@$(if $(wildcard tests/test_model.py),,echo "ci: ci-model not run, tests/test_model.py does not exist yet";) \
@@ -115,7 +156,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 # Debian's python3-pytest, which .ci/run installs, so a new machine needs no pip.
 PYTEST_PYTHON ?= /usr/bin/python3
@@ -138,3 +179,7 @@ ci-early:
 ci-floorplan:
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --self-test --chains $(CHAIN_LIST) $(PLACED_ODB)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --chains $(CHAIN_LIST) $(PLACED_ODB)
+
+ci-bus-plan:
+	$(OPENROAD) -python -exit scripts/check_bus_plan.py --self-test $(PLACED_ODB)
+	$(OPENROAD) -python -exit scripts/check_bus_plan.py $(PLACED_ODB)

@@ -90,4 +90,5 @@ export SIGNOFF_SDC_TCL := /opt/signoff/sdc.tcl
 # final views
 export FINAL_ODB := $(BUILD_DIR)/6_final.odb
 export FINAL_GDS := $(BUILD_DIR)/6_final.gds
+export FINAL_VERILOG := $(BUILD_DIR)/6_final.v
 export SIGNOFF_CONFIG := $(ROOT_DIR)/signoff/$(DESIGN_NAME).toml

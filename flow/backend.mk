@@ -8,10 +8,12 @@ export CTS_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
 
 # repair after the tree
-# Repair works on placement estimates of the wires, which sign-off replaces
-# by extraction one corner at a time. A gap of up to 25 ps between the two is
-# allowed for, so hold is repaired to a 25 ps margin.
-export HOLD_MARGIN := 25
+# Hold is repaired again on global-route parasitics, so the margin covers only
+# the step from those to extraction. The SDC's 8 ps of hold uncertainty is on
+# top of it.
+export HOLD_MARGIN := 5
+export HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export MAX_BUFFER_PERCENT := 30
 export SETUP_MARGIN := 0
 export SETUP_TNS_PERCENT := 100
 
@@ -40,7 +42,7 @@ define backend_stage
 	INPUT_DB=$(1) OUTPUT_DB=$@.tmp $(2) > $(BE)/logs/$(basename $(notdir $@)).log 2>&1 || \
 	  { tail -30 $(BE)/logs/$(basename $(notdir $@)).log; rm -f $@.tmp; exit 1; }; \
 	echo "$(notdir $@): $$(( $$(date +%s) - start )) s"
-	@grep -E '^(cts|timing|route|fill|final|gds|views|clock):' $(BE)/logs/$(basename $(notdir $@)).log || true
+	@grep -E '^(cts|restitch|timing|route|fill|final|gds|views|clock):' $(BE)/logs/$(basename $(notdir $@)).log || true
 	@mv $@.tmp $@
 endef
 
@@ -63,30 +65,55 @@ $(BE)/4_2_balance.stamp: $(BE)/4_1_cts.stamp FORCE
 $(BE)/4_2_balance.odb: $(BE)/4_2_balance.stamp | $(BE)/4_1_cts.odb
 	$(call backend_stage,$(BE)/4_1_cts.odb,$(BE_OPENROAD) $(BE_FLOW)/cts_balance.tcl)
 
-$(BE)/4_3_repair.stamp: $(BE)/4_2_balance.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/cts_repair.tcl $(BE_TIMING),$(BE_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT))
-$(BE)/4_3_repair.odb: $(BE)/4_3_repair.stamp | $(BE)/4_2_balance.odb
-	$(call backend_stage,$(BE)/4_2_balance.odb,$(BE_OPENROAD) $(BE_FLOW)/cts_repair.tcl)
+# The chains are stitched again along the tree's leaves, and the chain list
+# of the final netlist is the one written here.
+SCAN_CHAIN_FINAL := $(BE)/scan_chains_final.txt
+$(BE)/4_3_restitch.stamp: $(BE)/4_2_balance.stamp FORCE
+	$(call stamp,$< $(BE_FLOW)/scan_restitch.py,$(SCAN_PASSES))
+$(BE)/4_3_restitch.odb: $(BE)/4_3_restitch.stamp | $(BE)/4_2_balance.odb
+	$(call backend_stage,$(BE)/4_2_balance.odb,SCAN_CHAIN_INPUT=$(BE)/scan_chains.txt \
+	  SCAN_CHAIN_LIST=$(SCAN_CHAIN_FINAL).tmp $(BE_OPENROAD) -python $(BE_FLOW)/scan_restitch.py)
+	@mv $(SCAN_CHAIN_FINAL).tmp $(SCAN_CHAIN_FINAL)
 
-$(BE)/4_cts.odb: $(BE)/4_3_repair.odb
+$(BE)/4_4_repair.stamp: $(BE)/4_3_restitch.stamp FORCE
+	$(call stamp,$< $(BE_FLOW)/cts_repair.tcl $(BE_TIMING),$(BE_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
+$(BE)/4_4_repair.odb: $(BE)/4_4_repair.stamp | $(BE)/4_3_restitch.odb
+	$(call backend_stage,$(BE)/4_3_restitch.odb,$(BE_OPENROAD) $(BE_FLOW)/cts_repair.tcl)
+
+$(BE)/4_cts.odb: $(BE)/4_4_repair.odb
 	cp $< $@
 
 # Skew and insertion delay at the slow and fast corners, one session each.
 # CLOCK_DB and CLOCK_PARASITICS (placement or extracted) name another stage.
+# The spread over all registers of a clock is held to a tenth of its period,
+# so that no path loses more than that to skew, and the latest arrival to 60%
+# of the period, since 5% OCV on two unshared branches of that length costs up
+# to 6% of the cycle. The same report with a 1 ps spread budget must fail.
 CLOCK_DB ?= $(BE)/4_cts.odb
 CLOCK_PARASITICS ?= placement
+export CLOCK_MAX_SPREAD_PCT ?= 10
+export CLOCK_MAX_INSERTION_PCT ?= 60
 clock_report:
 	@test -f $(CLOCK_DB) || { echo "clock: $(CLOCK_DB) is missing"; exit 1; }
 	@rm -f $(basename $(CLOCK_DB))_clocks.rpt
-	@$(foreach corner,slow fast, \
+	@failed=0; $(foreach corner,slow fast, \
 	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(strip $(call view_libs,$(corner)))" INPUT_DB=$(CLOCK_DB) \
 	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(BE_OPENROAD) scripts/clock_report.tcl > $(BE)/logs/clock_$(corner).log 2>&1 || \
-	    { tail -5 $(BE)/logs/clock_$(corner).log; exit 1; }; \
-	  grep '^clock:' $(BE)/logs/clock_$(corner).log | tee -a $(basename $(CLOCK_DB))_clocks.rpt;)
+	    { grep -q '^clock: FAIL' $(BE)/logs/clock_$(corner).log || { tail -5 $(BE)/logs/clock_$(corner).log; exit 1; }; failed=1; }; \
+	  grep '^clock:' $(BE)/logs/clock_$(corner).log | tee -a $(basename $(CLOCK_DB))_clocks.rpt;) \
+	test $$failed -eq 0
+	@if CLOCK_MAX_SPREAD_PCT=0.1 CLOCK_CORNER=slow CLOCK_LIBS="$(strip $(call view_libs,slow))" INPUT_DB=$(CLOCK_DB) \
+	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(BE_OPENROAD) scripts/clock_report.tcl > $(BE)/logs/clock_bad.log 2>&1; then \
+	  echo "clock: the report passed a 1 ps spread budget, so it sees no skew"; exit 1; \
+	elif grep -q '^clock: FAIL clk spread' $(BE)/logs/clock_bad.log; then \
+	  echo "clock: the report with a 1 ps spread budget failed, as it must"; \
+	else \
+	  tail -5 $(BE)/logs/clock_bad.log; exit 1; \
+	fi
 
 # routing
-$(BE)/5_1_grt.stamp: $(BE)/4_3_repair.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/global_route.tcl $(BE_TIMING),$(BE_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT))
+$(BE)/5_1_grt.stamp: $(BE)/4_4_repair.stamp FORCE
+	$(call stamp,$< $(BE_FLOW)/global_route.tcl $(BE_TIMING),$(BE_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
 $(BE)/5_1_grt.odb: $(BE)/5_1_grt.stamp | $(BE)/4_cts.odb
 	$(call backend_stage,$(BE)/4_cts.odb,CONGESTION_REPORT=$(BE)/5_1_grt_congestion.rpt FAILED_DB=$(BE)/5_1_grt-failed.odb $(BE_OPENROAD) $(BE_FLOW)/global_route.tcl)
 

@@ -38,7 +38,13 @@ puts "timing: [llength $tree_cells] tree buffers and clock gates kept out of rep
 # setup at the slow corner, hold at the fast one
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
 report_slack setup_repair
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# The fakeram inputs need 50 ps of hold, about five buffers apiece. The kit's
+# HB delay cells, barred with every other xp cell, are freed for this repair
+# alone so that one cell does the work of several buffers.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 report_slack hold_repair
 
 detailed_placement

@@ -21,4 +21,30 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 report_slack global_route
 
+# repair on global-route parasitics
+# Each repair moves cells, and only the nets that it touched are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack design_repair
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+global_route -start_incremental
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file [file rootname $::env(CONGESTION_REPORT)]_repair.rpt} \
+    message]} {
+  write_db $::env(FAILED_DB)
+  error "route: global route after repair ended with overflow ($message)"
+}
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_slack timing_repair
+report_design_area
+
 write_db $::env(OUTPUT_DB)

@@ -357,7 +357,7 @@ class Check:
                 master = inst.getMaster().getName()
                 if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
                     loads.append(inst)
-                elif master.startswith("BUF"):
+                elif master.startswith(("BUF", "HB")):
                     output = [term for term in inst.getITerms() if term.isOutputSignal()]
                     if output and output[0].getNet() is not None:
                         queue.append(output[0].getNet())
@@ -387,11 +387,13 @@ class Check:
         if top != "M7":
             self.fail("routing", f"MAX_ROUTING_LAYER is {top}, not M7")
         limit = self.tech.findLayer(top).getRoutingLevel()
+        self.m7_wire_xs = {}
         for bterm in self.block.getBTerms():
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():
                     if bterm.getSigType() not in ("POWER", "GROUND") and box.getTechLayer().getRoutingLevel() > limit:
                         self.fail("routing", f"pin {bterm.getName()} is above {top}")
+        point = None
         for net in self.block.getNets():
             if net.isSpecial() or net.getWire() is None:
                 continue
@@ -405,6 +407,16 @@ class Check:
                 if layer is not None and layer.getRoutingLevel() > limit:
                     self.fail("routing", f"net {net.getName()} is routed on {layer.getName()}")
                     break
+                # every x at which the net has M7 metal, wire or via landing
+                if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                    point = decoder.getPoint()
+                    if layer is not None and layer.getName() == "M7":
+                        self.m7_wire_xs.setdefault(point[0], net.getName())
+                elif opcode == odb.dbWireDecoder.TECH_VIA:
+                    via = decoder.getTechVia()
+                    if "M7" in (via.getTopLayer().getName(), via.getBottomLayer().getName()) and point is not None:
+                        self.m7_wire_xs.setdefault(point[0], net.getName())
+            point = None
 
     def reservation(self):
         m7 = self.tech.findLayer("M7")
@@ -426,6 +438,16 @@ class Check:
                                      f"first at x {missing[0] / self.dbu:.3f} um")
         if extra:
             self.fail("reservation", f"{len(extra)} M7 obstructions off the reserved tracks")
+        # signal wires of a routed design
+        taken = [(x, name) for x, name in self.m7_wire_xs.items()
+                 if any(abs(x - track) < m7.getWidth() for track in wanted)]
+        routed = len(self.m7_wire_xs)
+        print(f"reservation: {routed} M7 signal wire positions, {len(taken)} on reserved tracks"
+              if routed else "reservation: no M7 signal wires in this database")
+        if taken:
+            x, name = taken[0]
+            self.fail("reservation", f"{len(taken)} signal wire positions on reserved M7 tracks, "
+                                     f"first {name} at x {x / self.dbu:.3f} um")
         for net in self.block.getNets():
             for swire in net.getSWires():
                 for box in swire.getWires():
@@ -514,6 +536,19 @@ def mutation(case):
             flop = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")][case["index"]]
             flop.findITerm("SI").disconnect()
             flop.findITerm("SI").connect(flop.findITerm("QN").getNet())
+        elif case["action"] == "m7_wire":
+            # a signal wire laid along one of the chip's M7 tracks
+            m7 = block.getTech().findLayer("M7")
+            x = block.findTrackGrid(m7).getGridX()[case["track"]]
+            net = odb.dbNet_create(block, "self_test_m7_wire")
+            wire = odb.dbWire_create(net)
+            encoder = odb.dbWireEncoder()
+            encoder.begin(wire)
+            encoder.newPath(m7, "ROUTED")
+            core = block.getCoreArea()
+            encoder.addPoint(x, core.yMin())
+            encoder.addPoint(x, core.yMin() + 10 * block.getDbUnitsPerMicron())
+            encoder.end()
         else:
             raise SystemExit(f"check_floorplan: unknown self-test action {case['action']}")
     return apply

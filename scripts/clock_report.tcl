@@ -33,6 +33,7 @@ proc summary {values} {
   return [list $low $mean $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
 }
 
+set misses {}
 puts [format "clock: %-8s %-6s %-15s %6s %8s %8s %8s %8s %8s" clock corner registers count min mean max spread off_mean]
 dict for {clock patterns} $port_groups {
   if {![llength [get_clocks -quiet $clock]]} { error "clock: $clock is not defined" }
@@ -63,4 +64,20 @@ dict for {clock patterns} $port_groups {
   foreach {name values} [list port $port all $all] {
     puts [format "clock: %-8s %-6s %-15s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $corner $name [llength $values] {*}[summary $values]]
   }
+
+  # budgets as a share of the clock's period
+  set period [get_property [get_clocks $clock] period]
+  lassign [summary $all] low mean high spread
+  set spread_limit [expr {$period * $::env(CLOCK_MAX_SPREAD_PCT) / 100.0}]
+  set insertion_limit [expr {$period * $::env(CLOCK_MAX_INSERTION_PCT) / 100.0}]
+  if {$spread > $spread_limit} {
+    lappend misses [format "%s spread %.1f ps over the limit of %.1f ps at %s" $clock $spread $spread_limit $corner]
+  }
+  if {$high > $insertion_limit} {
+    lappend misses [format "%s insertion %.1f ps over the limit of %.1f ps at %s" $clock $high $insertion_limit $corner]
+  }
 }
+
+foreach miss $misses { puts "clock: FAIL $miss" }
+if {[llength $misses]} { error "clock: [llength $misses] budgets missed" }
+puts "clock: $corner within budget"

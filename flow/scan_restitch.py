@@ -1,0 +1,131 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["INPUT_DB"])
+block = design.getBlock()
+passes = int(os.environ["SCAN_PASSES"])
+
+# chains as stitched at placement
+# The list gives names without the escapes that the database keeps.
+by_name = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
+chains = []
+with open(os.environ["SCAN_CHAIN_INPUT"]) as listing:
+    for line in listing:
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if fields[0] == "chain":
+            chains.append({"clock": fields[2], "scan_in": fields[4], "scan_out": fields[5], "flops": []})
+        else:
+            flop = by_name.get(fields[0])
+            if flop is None:
+                sys.exit(f"restitch: {fields[0]} is not in the database")
+            chains[-1]["flops"].append(flop)
+if not chains:
+    sys.exit("restitch: the chain list holds no chain")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def snake(items, count, place):
+    # horizontal passes from north to south, run west, east, west in turn
+    items = sorted(items, key=lambda item: place(item)[1], reverse=True)
+    size = -(-len(items) // count)
+    order = []
+    for index in range(count):
+        part = sorted(items[index * size:(index + 1) * size], key=lambda item: place(item)[0])
+        order.append(part if index % 2 == 0 else part[::-1])
+    return order
+
+
+# The tree's leaf nets are known only now. Flops on one leaf net are stitched
+# next to each other, so that a shift path mostly joins two flops whose clock
+# arrives from the same buffer and needs no hold buffer. The leaves of a chain
+# are visited in the placement's own west-east passes.
+first_stages = set()
+for chain in chains:
+    flops = chain["flops"]
+    last = flops[-1]
+    leaves = {}
+    for flop in flops:
+        net = flop.findITerm("CLK").getNet()
+        leaves.setdefault(net.getName(), []).append(flop)
+
+    def leaf_place(name):
+        members = leaves[name]
+        return (sum(centre(flop)[0] for flop in members) / len(members),
+                sum(centre(flop)[1] for flop in members) / len(members))
+
+    order = []
+    for index, part in enumerate(snake(list(leaves), min(passes, len(leaves)), leaf_place)):
+        for name in part:
+            members = sorted(leaves[name], key=lambda flop: centre(flop)[0])
+            order += members if index % 2 == 0 else members[::-1]
+    if len(order) != len(flops):
+        sys.exit("restitch: a chain lost flops")
+
+    # The flop that placement chose to end the chain still ends it, since it
+    # is known to be no synchroniser first stage and to drive no port.
+    order.remove(last)
+    order.append(last)
+    chain["order"] = order
+
+# stitch
+links = 0
+same_leaf = 0
+with open(os.environ["SCAN_CHAIN_LIST"], "w") as listing:
+    listing.write("# chain clock length scan_in scan_out inverting, then the flops from scan_in to scan_out\n")
+    for index, chain in enumerate(chains):
+        scan_in = block.findBTerm(chain["scan_in"])
+        scan_out = block.findBTerm(chain["scan_out"])
+        if scan_in is None or scan_out is None:
+            sys.exit(f"restitch: no port pair for chain {index}")
+        previous = scan_in.getNet()
+        previous_leaf = None
+        for flop in chain["order"]:
+            shift_in = flop.findITerm("SI")
+            shift_in.disconnect()
+            shift_in.connect(previous)
+            leaf = flop.findITerm("CLK").getNet().getName()
+            links += 1
+            same_leaf += leaf == previous_leaf
+            previous_leaf = leaf
+            previous = flop.findITerm("QN").getNet()
+            if previous is None:
+                sys.exit(f"restitch: {flop.getName()} has no QN net")
+        # repair may have put buffers in front of the port
+        net = scan_out.getNet()
+        while net is not None and net.getName() != previous.getName():
+            source = driver(net)
+            if source is None or not source.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                sys.exit(f"restitch: chain {index} no longer ends on its last flop")
+            net = source.getInst().findITerm("A").getNet()
+        inverting = "yes" if len(chain["order"]) % 2 else "no"
+        listing.write(f"chain {index} {chain['clock']} {len(chain['order'])} {chain['scan_in']} "
+                      f"{chain['scan_out']} {inverting}\n")
+        for flop in chain["order"]:
+            listing.write("  " + flop.getName().replace("\\", "") + "\n")
+
+# QN nets that placement made for the chain alone and that now carry nothing
+for net in list(block.getNets()):
+    if re.match(r"scan_chain\d+_", net.getName()) and len(net.getITerms()) + len(net.getBTerms()) < 2:
+        sys.exit(f"restitch: {net.getName()} is left with one pin")
+
+print(f"restitch: {same_leaf} of {links} shift links join flops on one clock leaf")
+design.writeDb(os.environ["OUTPUT_DB"])

@@ -6,6 +6,7 @@ PYTHON_EXE ?= python3
 # clock tree
 export CTS_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
+export MACRO_TAP_LEVELS := 5
 
 # repair after the tree
 # Hold is repaired again on global-route parasitics, so the margin covers only
@@ -56,7 +57,7 @@ views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
 # clock tree
 $(BE)/4_1_cts.stamp: $(PLACE_STAMP) FORCE
-	$(call stamp,$< $(BE_FLOW)/cts.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER))
+	$(call stamp,$< $(BE_FLOW)/cts.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER) $(MACRO_TAP_LEVELS))
 $(BE)/4_1_cts.odb: $(BE)/4_1_cts.stamp | $(PLACE_ODB)
 	$(call backend_stage,$(PLACE_ODB),$(BE_OPENROAD) $(BE_FLOW)/cts.tcl)
 
@@ -115,7 +116,8 @@ clock_report:
 $(BE)/5_1_grt.stamp: $(BE)/4_4_repair.stamp FORCE
 	$(call stamp,$< $(BE_FLOW)/global_route.tcl $(BE_TIMING),$(BE_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
 $(BE)/5_1_grt.odb: $(BE)/5_1_grt.stamp | $(BE)/4_cts.odb
-	$(call backend_stage,$(BE)/4_cts.odb,CONGESTION_REPORT=$(BE)/5_1_grt_congestion.rpt FAILED_DB=$(BE)/5_1_grt-failed.odb $(BE_OPENROAD) $(BE_FLOW)/global_route.tcl)
+	$(call backend_stage,$(BE)/4_cts.odb,CONGESTION_REPORT=$(BE)/5_1_grt_congestion.rpt FAILED_DB=$(BE)/5_1_grt-failed.odb \
+	  ROUTED_ONLY_DB=$(BE)/5_1_grt_unrepaired.odb $(BE_OPENROAD) $(BE_FLOW)/global_route.tcl)
 
 # Hot spots of each congestion report that global route left, with the cells
 # and macros under them.

@@ -58,10 +58,10 @@ proc net_driver {net} {
 # macro clock pins on branches of their own
 # The fakeram clock pins lie at the core edge, up to 170 um from the nearest
 # register leaf of clk. Each unit's macros get a branch of two tree buffers,
-# one beside the driver two levels above that leaf and one at the macros, so
-# that the long wire between them loads no register leaf. Fed from the net
-# above a leaf, as in a first trial, such wires ran 190 to 215 um and put up
-# to 60 fF on that net once routed.
+# one beside a tree buffer MACRO_TAP_LEVELS above that leaf and one at the
+# macros, so that the long wire between them loads no register leaf. The tap
+# is high enough in the tree that the branch, once repeated, arrives before
+# the registers, and the balance stage then delays it to them.
 set dbu [$block getDbUnitsPerMicron]
 set groups {}
 foreach {pin root_name} $macro_clocks {
@@ -92,8 +92,9 @@ dict for {key pins} $groups {
   }
   if {$best eq ""} { error "cts: $root_name has no buffered leaf" }
   set tap [[[$best getInst] findITerm A] getNet]
-  set driver [net_driver $tap]
-  if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $::env(CTS_BUFFER)} {
+  for {set level 1} {$level < $::env(MACRO_TAP_LEVELS)} {incr level} {
+    set driver [net_driver $tap]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set tap [[[$driver getInst] findITerm A] getNet]
   }
   set driver [net_driver $tap]

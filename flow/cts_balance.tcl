@@ -18,8 +18,10 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-estimate_parasitics -placement
+# Clocks are made propagated before the estimate, which leaves the nets of
+# ideal clocks without wire parasitics.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # A tree buffer's own delay is taken from the builder's buffers that drive a
@@ -79,6 +81,23 @@ foreach clock {clk ring_clk} {
     }
   }
   set inserted 0
+
+  # Each unit's macros hang on a buffer of their own (clkbuf_macro_UNIT),
+  # which is delayed to the same target so that reads and writes see no skew
+  # against the registers.
+  foreach buffer [expr {$clock eq "clk" ? [get_cells -quiet clkbuf_macro_u_*] : {}}] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [$buffer find_pin Y]] -filter "direction == input"]
+    set times {}
+    foreach pin $loads { lappend times [arrival $pin] }
+    if {![llength $times]} { error "cts: [get_full_name $buffer] drives no macro" }
+    set count [expr {int(round(($target - [mean $times]) / $buffer_delay))}]
+    puts [format "cts: %s macros at %.1f ps, %d buffers" [get_full_name $buffer] [mean $times] [expr {max($count, 0)}]]
+    if {$count > 0} {
+      delay_pin [$buffer find_pin A] $count
+      incr inserted $count
+    }
+  }
+
   dict for {gate times} $arrivals {
     set count [expr {int(round(($target - [mean $times]) / $buffer_delay))}]
     if {$count <= 0} continue

@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/corners.tcl
 # constraints on the built tree
 # Port delays count from the registers' mean clock arrival, which the SDC
 # finds only once the clocks are propagated and the tree has parasitics.
+# Clocks are made propagated before the estimate, which leaves the nets of
+# ideal clocks without wire parasitics.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)

@@ -16,6 +16,8 @@ if {[catch {global_route -congestion_report_file $::env(CONGESTION_REPORT) -cong
   error "route: global route ended with overflow ($message)"
 }
 
+write_db $::env(ROUTED_ONLY_DB)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
@@ -23,6 +25,12 @@ report_slack global_route
 
 # repair on global-route parasitics
 # Each repair moves cells, and only the nets that it touched are routed again.
+# The resizer will not buffer a net that ends on a kept cell, so the clock
+# gates are released for their enable nets. Their sizes stay as built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
+}
+set_dont_use [get_lib_cells ICG*]
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -3,6 +3,7 @@ foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
 read_sdc $::env(SDC_FLOW)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_propagated_clock [all_clocks]
 switch $::env(CLOCK_PARASITICS) {
   placement { estimate_parasitics -placement }
   extracted { extract_parasitics -ext_model_file $::env(RCX_RULES) }

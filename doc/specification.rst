@@ -457,10 +457,13 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` enters at the middle of the south edge and drives a balanced tree from the centre of the core, with the SRAM clock pins on the register tree.
+Each unit's macros hang on one branch of their own, taken five tree levels above the nearest register leaf, and every branch (each clock gate's registers, the ungated registers and each unit's macros) is delayed to the mean arrival of the latest one.
+The spread of ``clk`` over all registers is budgeted at a tenth of the period (94 ps) and its latest arrival at 60% of the period (566 ps), since 5% OCV on two unshared branches of that length costs up to 6% of the cycle.
 ``ring_clk`` drives only the ring node and the ring side of the handshake.
 Each reset is synchronised in its own domain by two flops and acts synchronously.
 
 Full scan has 16 chains, stitched by location: chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``, so no chain crosses domains and none ends on a synchroniser's first stage.
+Once the tree is built, each chain keeps its flops and is stitched again leaf by leaf, so that most shift paths join two flops on one clock buffer and need no hold buffer.
 Flops are swapped to ``SDFHx*`` by the flow, because its own scan insertion fails on ASAP7.
 Wide registers are gated through ``clock_gate``, whose test enable is ``scan_en``.
 

@@ -132,7 +132,7 @@ congestion_spots:
 	done
 
 $(BE)/5_2_drt.stamp: $(BE)/5_1_grt.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DRT_END_ITERATION))
+	$(call stamp,$< $(BE_FLOW)/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(DRT_END_ITERATION))
 $(BE)/5_2_drt.odb: $(BE)/5_2_drt.stamp | $(BE)/5_1_grt.odb
 	$(call backend_stage,$(BE)/5_1_grt.odb,DRC_REPORT=$(BE)/5_2_drt_violations.rpt $(BE_OPENROAD) $(BE_FLOW)/route.tcl)
 

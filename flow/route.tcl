@@ -1,8 +1,8 @@
 read_db $::env(INPUT_DB)
 if {![grt::have_routes]} { error "route: the database holds no global route" }
 
-detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(DRT_END_ITERATION) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
 # violations left by the router
 set channel [open $::env(DRC_REPORT)]

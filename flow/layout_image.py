@@ -3,6 +3,7 @@ import struct
 import sys
 import zlib
 
+import odb
 from openroad import Design, Tech
 
 tech = Tech()
@@ -57,6 +58,36 @@ for inst in block.getInsts():
     if master in colours:
         box(inst.getBBox(), colours[master])
         box(inst.getBBox(), (0, 0, 0), fill=False)
+# signal wiring of a routed design, lower layers first
+layer_colours = {"M2": (110, 110, 110), "M3": (150, 150, 150), "M4": (200, 60, 60),
+                 "M5": (60, 170, 60), "M6": (70, 110, 230), "M7": (230, 200, 40)}
+segments = {name: [] for name in layer_colours}
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            last = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            layer = decoder.getLayer().getName()
+            if last is not None and layer in segments:
+                segments[layer].append((last[0], last[1], point[0], point[1]))
+            last = point[:2]
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            last = None if last is None else last
+for name, lines in segments.items():
+    for x0, y0, x1, y1 in lines:
+        box(odb.Rect(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), layer_colours[name])
+routed = sum(len(lines) for lines in segments.values())
+print(f"image: {routed} routed segments drawn" if routed else "image: no routed wires")
+
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue

@@ -128,3 +128,43 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not run
      - 47,912 with macros
      - p6_registered_decisions.rst
+   * - P7a
+     - 7d91532, 2 threads
+     - detailed placement
+     - -14.8
+     - -273
+     - not run
+     - not run
+     - not run
+     - not read
+     - b2_first_full_pass.rst
+   * - P7
+     - 7d91532, 8 threads
+     - detailed placement
+     - -29.0
+     - -362
+     - not run
+     - not run
+     - not run
+     - 47,912 with macros
+     - b2_first_full_pass.rst
+   * - B2 tree
+     - e3f003c (placement of P7)
+     - clock tree and repair
+     - -91.7
+     - -8,181
+     - -3.6
+     - not run
+     - not run
+     - 49,388 with macros
+     - b2_first_full_pass.rst
+   * - B2 route
+     - e3f003c (placement of P7)
+     - global route and repair
+     - -231.9
+     - -144,924
+     - -15.5
+     - 0
+     - not run
+     - 49,652 with macros
+     - b2_first_full_pass.rst

@@ -13,39 +13,43 @@ The picture is the placed design of run P6 (commit 708c445): cluster pairs 1 to 
 ## Status
 
 The design is **not signed off**.
-It is at the end of its first placement work: the RTL, testbench, models, constraints and flow through detailed placement are in place, and the back-end stages exist but have not yet run on the current RTL.
-RTL freeze has not been declared.
+It is in its first full pass (run B2): the RTL of 29a2cc0 is placed, has a clock tree and is globally routed with no overflow, and detailed routing, fill, GDS and the whole sign-off run follow from the same make targets.
+**RTL freeze** is declared at commit 29a2cc0, the last commit that changed rtl/.
+A later RTL change must give its reason (a report, a review or a failing test) in its commit message.
+Run B2 already calls for one: the reply and output registers' clock gates take their enables from `rsp_ready` and `wake_ready`, and those paths cannot meet the gate's early clock, so the port term must move from the gate's enable to the registers' data select.
 
 Closed:
 - specification, interface, design review and bus plan in doc/;
 - both Murphi models pass (`make model`);
 - every bench run passes on the RTL, with the latency, bandwidth and fill-rate goals met;
-- synthesis, floorplan, pins, power grid, M7 reservation, scan swap and stitching, placement with setup repair, and the floorplan check, four-state run, scan shift run and SLVT check, each seen to fail on a bad input;
-- placed timing is within the 5% bound for this stage (-27.9 ps against -47 ps, run P6).
+- coverage is 100% of lines and branches, with two reasoned exclusions, and runs in CI;
+- mutants catch 26 of 30 over all modules and 17 of 20 in control logic;
+- the bus plan check holds the stitched and placed design to the plan, in CI;
+- synthesis, floorplan, pins, power grid, M7 reservation, scan swap, stitching, placement with repair, clock tree, restitching along the tree, repair after the tree, global route with repair; the floorplan check, four-state run, scan shift run, SLVT check and clock budget report, each seen to fail on a bad input.
 
 Open:
-- mutants catch 23 of 30 over all modules against 26 (16 of 20 in control logic pass); the miss is listed in signoff/pending;
-- clock tree, routing, GDS, hand-off views, and the full `signoff run` with gate-level simulation, equivalence, timing in every mode and corner, IR drop, DRC and LVS have not run on the current design; a trial on an older placement routed globally with no overflow (run B1);
-- the bus plan check fails on the current placement, where return stations and fetch registers sit away from the areas the plan gives them;
-- a single miss can wait behind later misses of its own cluster (469 cycles were seen with that cluster flooding one bank), since a fetch unit sends its misses in entry order;
-- the cell count is about twice the planned 49,000 (run S1 says why).
+- setup misses by 231.9 ps at global route (run B2): hold repair put HB delay cells on setup-critical paths, and the clock gates' enables from the cluster ports (`rsp_ready`, `wake_ready`) miss by about 113 ps, since a gate's clock arrives 150 to 215 ps before its registers;
+- the clock tree is 719 ps deep with a spread of 139 ps at the slow corner, over its budgets of 566 and 94 ps;
+- the cell count is about 2.5 times the planned 49,000 (run S1 says why);
+- a single miss can wait behind later misses of its own cluster (469 cycles were seen with that cluster flooding one bank), since a fetch unit sends its misses in entry order.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 943 ps | placed WNS -27.9 ps, TNS -510 ps (no clock tree, placement wires) | P6, 708c445 |
-| hold at FF | met | not run on the current RTL (trial: -151 ps at global route) | B1 |
-| hit latency | 4 cycles at most | 4 | bench `test=latency`, 708c445 |
-| miss latency, farthest cluster, with hits | 9 cycles at most | 8 | bench `test=latency`, 708c445 |
-| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s | bench `test=workload`, 708c445 |
-| fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, 708c445 |
-| outline | 3:1 at 48% | 532.17 x 177.39 um, 47.77% | P6 |
-| cells | about 49,000 | 98,250 synthesised, 112,675 placed | P6 |
-| SLVT share | 32% at most | 0.8% | P6 |
-| signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 8,383 M7 tracks blocked; not yet routed | P6 |
+| core clock, SS 0.63 V 100 C, OCV | 943 ps | WNS -231.9 ps, TNS -144.9 ns at global route (after the tree and repair: -91.7 ps, -8.2 ns) | B2, e3f003c |
+| hold at FF | met | WNS -15.5 ps, TNS -0.8 ns at global route | B2, e3f003c |
+| hit latency | 4 cycles at most | 4 | bench `test=latency`, fa6f2e2 |
+| miss latency, farthest cluster, with hits | 9 cycles at most | 8 | bench `test=latency`, fa6f2e2 |
+| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s | bench `test=workload`, fa6f2e2 |
+| fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, fa6f2e2 |
+| outline | 3:1 at 48% | 532.17 x 177.39 um, 48.03% at the floorplan | P7 |
+| cells | about 49,000 | 98,250 synthesised, 126,096 at global route | B2 |
+| SLVT share | 32% at most | 2.7% at global route | B2 |
+| signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 8,383 M7 tracks blocked; global route used M2 to M7, M7 at 3.8%; detailed routing not finished | B2 |
+| clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 139.0 ps, insertion 718.8 ps at the slow corner | B2 |
 | static IR drop | 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | design and bench pass, mutants open (CI on 708c445: 7 passed, 0 failed); the rest not run | CI |
+| sign-off | SIGNOFF PASS | not run on a routed design; CI on accd50e: 8 passed, 0 failed (lock, design, bench, coverage, mutants, model, synthesis, four-state, flow to stitching, early sign-off, floorplan, bus plan) | CI |
 
 Figures that include the SRAMs rest on the typical-only fakeram abstracts and are estimates.
 The runs are recorded in runs/index.rst.
@@ -59,9 +63,11 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 
 | command | what it does |
 |---|---|
-| `make ci` | lock, design, bench and mutants through `signoff`; the model's tests; synthesis; the four-state netlist run; the flow through global placement and scan stitching; `signoff run --early` on that database; the floorplan check with its self-test |
+| `make ci` | lock, design, bench, coverage and mutants through `signoff`; the model's tests; synthesis; the four-state netlist run; the flow through global placement and scan stitching; `signoff run --early` on that database; the floorplan and bus plan checks with their self-tests |
 | `make place` | synthesis, floorplan, pins, macros, power grid, M7 reservation, scan swap, placement with repair, stitching, and the placement timing report by path class |
-| `make cts route final views` | clock tree, routing, fill, final database and GDS, hand-off views (not yet run on the current design) |
+| `make cts route final views` | clock tree, routing, fill, final database and GDS, hand-off views |
+| `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the scan shift, four-state, floorplan, bus plan, SLVT and clock checks on the routed design (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
+| `make clock_report` | skew and insertion delay of each clock at the slow and fast corners, held to their budgets |
 | `make model` | the two Murphi models, outside CI |
 | `make four-state`, `make scan-shift`, `make vt-share` | the project's own checks; each also runs the bad input it must fail on |
 

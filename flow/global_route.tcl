@@ -38,10 +38,11 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack design_repair
 
+# Hold is mended with buffers alone here. The HB delay cells take four times
+# longer at the slow corner than at the fast one, and a first pass that let
+# this repair use them lost 120 ps of setup on paths that shared them.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT) -verbose
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 global_route -start_incremental
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file [file rootname $::env(CONGESTION_REPORT)]_repair.rpt} \

@@ -113,3 +113,28 @@ Clock tree
     clock: clk      fast   port              3600    347.7    380.0    435.3     87.6     55.3
 
 The tree builder puts its latency buffers (``delaybuf_*``) in chains at the root and drives leaf buffers up to 100 um away from their last stage, so the tree is about 650 ps deep before the balance adds its own buffers.
+
+Detailed routing
+----------------
+
+Detailed routing of the global-route database ran at 12 threads.
+Its first pass took 48 minutes and peaked at 43.6 GB, and it ended with 60,079 violations::
+
+    [INFO DRT-0267] cpu time = 08:43:50, elapsed time = 00:48:21, memory = 39376.80 (MB), peak = 43566.50 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 60079 violations.
+
+The second pass was still short of 20% after 18 minutes, and the machine had no memory left for any other run.
+The router was stopped there, since the database already carried the setup loss from the HB cells, and the machine was given to the next pass with both faults mended.
+So fill, GDS, the final extraction and the sign-off run were not reached in B2, and nothing in it is a sign-off figure.
+Whether the block routes clean, and in how many passes, is still open.
+
+What follows
+------------
+
+Run B2 gave two changes, made after RTL freeze with that reason:
+
+- the reply and output registers' clock gates open for either outcome of ``rsp_ready`` and ``wake_ready``, and those inputs select at the flops' data (101dd98);
+- hold is repaired with plain buffers after global route (8026027).
+
+Still open from B2: the tree builder's latency chains, which make the tree about 650 ps deep and leave 139 ps of spread, and the router's memory and time at this size.

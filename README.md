@@ -13,10 +13,10 @@ The picture is the placed design of run P6 (commit 708c445): cluster pairs 1 to 
 ## Status
 
 The design is **not signed off**.
-It is in its first full pass (run B2): the RTL of 29a2cc0 is placed, has a clock tree and is globally routed with no overflow, and detailed routing, fill, GDS and the whole sign-off run follow from the same make targets.
+Its first full pass (run B2) placed the RTL of 29a2cc0, built and repaired its clock tree and routed it globally with no overflow; detailed routing was stopped after its first pass (60,079 violations, 43.6 GB), so fill, GDS and the whole sign-off run have not yet run on a routed design.
 **RTL freeze** is declared at commit 29a2cc0, the last commit that changed rtl/.
 A later RTL change must give its reason (a report, a review or a failing test) in its commit message.
-Run B2 already calls for one: the reply and output registers' clock gates take their enables from `rsp_ready` and `wake_ready`, and those paths cannot meet the gate's early clock, so the port term must move from the gate's enable to the registers' data select.
+One change has been made since, for a reason from run B2: the reply and output registers' clock gates took their enables from `rsp_ready` and `wake_ready`, which cannot meet a gate's early clock, so the gates now open for either outcome and the port inputs select at the flops' data (101dd98).
 
 Closed:
 - specification, interface, design review and bus plan in doc/;

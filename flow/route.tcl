@@ -2,7 +2,8 @@ read_db $::env(INPUT_DB)
 if {![grt::have_routes]} { error "route: the database holds no global route" }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
-detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+# A report after every pass shows where the violations sit while it runs.
+detailed_route -output_drc $::env(DRC_REPORT) -drc_report_iter_step 1 -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
 # violations left by the router
 set channel [open $::env(DRC_REPORT)]

@@ -851,21 +851,18 @@ module fetch_unit #(
 
   logic out_clk;
 
-  // opened for either outcome of wake_ready, which picks at the flops' data
   clock_gate u_gate_out (
     .clk        (clk),
-    .enable     (g_case[0].load || g_case[2].load),
+    .enable     (out_load),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (out_load) begin
-      out_line <= out_line_next;
-      out_data <= out_data_next;
-      out_mask <= out_mask_next;
-      out_lock <= out_lock_next;
-    end
+    out_line <= out_line_next;
+    out_data <= out_data_next;
+    out_mask <= out_mask_next;
+    out_lock <= out_lock_next;
   end
 
   // output tag word
@@ -1086,22 +1083,17 @@ module fetch_unit #(
 
   logic reply_clk;
 
-  // The gate opens when either outcome of rsp_ready would load, and rsp_ready
-  // only picks at the flops' data, because a clock gate is clocked well ahead
-  // of its registers and a port input cannot reach its enable in time.
   clock_gate u_gate_reply (
     .clk        (clk),
-    .enable     (g_case[0].from_skid || g_case[0].direct || g_case[1].from_skid || g_case[1].direct),
+    .enable     (reply_from_skid || reply_direct),
     .test_enable(scan_en),
     .gated_clk  (reply_clk)
   );
 
   // the skid select is settled long before the way select arrives
   always_ff @(posedge reply_clk) begin
-    if (reply_from_skid || reply_direct) begin
-      reply_line <= skid_valid ? skid_line : hit_line;
-      reply_thread <= skid_valid ? skid_thread : compare_thread;
-    end
+    reply_line <= skid_valid ? skid_line : hit_line;
+    reply_thread <= skid_valid ? skid_thread : compare_thread;
   end
 
   logic skid_clk;

@@ -168,3 +168,23 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not run
      - 49,652 with macros
      - b2_first_full_pass.rst
+   * - P8
+     - 101dd98, 12 threads
+     - detailed placement
+     - -62.9
+     - -23,911
+     - not run
+     - not run
+     - not run
+     - not read
+     - b3_port_ready_at_data.rst
+   * - B3 tree
+     - 82b82c2 (placement of P8)
+     - clock tree and repair
+     - -186.1
+     - -250,625
+     - -2.3
+     - not run
+     - not run
+     - not read
+     - b3_port_ready_at_data.rst

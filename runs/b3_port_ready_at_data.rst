@@ -1,0 +1,43 @@
+B3: port ready inputs at the flops' data
+========================================
+
+Run B3 took the two changes that run B2 called for (101dd98, with the flow of 82b82c2) through placement, clock tree and repair, to see whether moving ``rsp_ready`` and ``wake_ready`` from the reply and output gates' enables to their flops' data select would pay for itself.
+It ran at 12 threads.
+
+The change costs 5,381 cells in synthesis (103,631 against 98,250), one 2:1 select per reply and output flop, and each ready input now drives about 560 selects in its fetch unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - B2 WNS / TNS (ps)
+     - B3 WNS / TNS (ps)
+   * - placement
+     - -29.0 / -362
+     - -62.9 / -23,911
+   * - tree, balanced
+     - -261.7 / -123,071
+     - -331.5 / -416,343
+   * - after setup and hold repair
+     - -91.7 / -8,181
+     - -186.1 / -250,625
+   * - hold after repair (fast)
+     - -3.6
+     - -2.3
+
+At placement, with ideal clocks, the ready inputs' fan-out shows at once::
+
+    timing: port_in       slack   -60.3 ps  cluster4_rsp_ready -> u_fetch4.reply_line[242]_reg/D
+
+After the tree the worst paths are no longer the reply and output gates but the miss-table entry gates, whose enables come from the tag macro's compare::
+
+    Startpoint: u_fetch6.u_tags.u_macro
+    Endpoint: u_fetch6.g_entry[2].u_gate.u_icg
+       -331.5   slack (VIOLATED)
+
+The tree was also deeper than in B2 (latest branch 735.1 ps against 651.0), so part of the loss is the tree's own spread.
+The change made the run worse at every stage, so it was taken back (ea2336b), and the RTL stands again at its freeze point, 29a2cc0.
+Global route and detailed routing were not run for B3.
+
+What the two runs show together is that every clock gate whose enable arrives late in the cycle loses 150 to 215 ps to the gate's early clock, whichever input makes it late.
+The next pass needs either gates placed and clocked beside their registers with a shallow subtree, which the trial in B2 did not achieve, or enables registered a cycle earlier.

@@ -16,7 +16,7 @@ The design is **not signed off**.
 Its first full pass (run B2) placed the RTL of 29a2cc0, built and repaired its clock tree and routed it globally with no overflow; detailed routing was stopped after its first pass (60,079 violations, 43.6 GB), so fill, GDS and the whole sign-off run have not yet run on a routed design.
 **RTL freeze** is declared at commit 29a2cc0, the last commit that changed rtl/.
 A later RTL change must give its reason (a report, a review or a failing test) in its commit message.
-One change has been made since, for a reason from run B2: the reply and output registers' clock gates took their enables from `rsp_ready` and `wake_ready`, which cannot meet a gate's early clock, so the gates now open for either outcome and the port inputs select at the flops' data (101dd98).
+One change was tried since, for a reason from run B2 (the reply and output gates' enables from `rsp_ready` and `wake_ready` cannot meet a gate's early clock): moving those inputs to the flops' data select made every stage worse in run B3, so it was reverted (ea2336b) and rtl/ is again as at 29a2cc0.
 
 Closed:
 - specification, interface, design review and bus plan in doc/;
@@ -28,7 +28,8 @@ Closed:
 - synthesis, floorplan, pins, power grid, M7 reservation, scan swap, stitching, placement with repair, clock tree, restitching along the tree, repair after the tree, global route with repair; the floorplan check, four-state run, scan shift run, SLVT check and clock budget report, each seen to fail on a bad input.
 
 Open:
-- setup misses by 231.9 ps at global route (run B2): hold repair put HB delay cells on setup-critical paths, and the clock gates' enables from the cluster ports (`rsp_ready`, `wake_ready`) miss by about 113 ps, since a gate's clock arrives 150 to 215 ps before its registers;
+- setup misses by 231.9 ps at global route (run B2): hold repair put HB delay cells on setup-critical paths (mended in 8026027, not yet rerun), and clock gates whose enables arrive late (from `rsp_ready`, `wake_ready` or the tag compare) miss by 113 ps or more, since a gate's clock arrives 150 to 215 ps before its registers;
+- detailed routing has not finished: its first pass on B2 took 48 minutes and 43.6 GB and left 60,079 violations, so fill, GDS, the whole `signoff run` and the own checks on a routed design have not run;
 - the clock tree is 719 ps deep with a spread of 139 ps at the slow corner, over its budgets of 566 and 94 ps;
 - the cell count is about 2.5 times the planned 49,000 (run S1 says why);
 - a single miss can wait behind later misses of its own cluster (469 cycles were seen with that cluster flooding one bank), since a fetch unit sends its misses in entry order.

@@ -9,7 +9,7 @@ The block is flat ASAP7 at 1.06 GHz (943 ps) with 22 SRAM macros.
 ![layout of run B2 at global route](doc/images/b2_global_route.png)
 
 The picture is the globally routed placement of run B2 (commit e3f003c; cell density in grey, drawn by flow/layout_image.py): cluster pairs 1 to 3 along the north edge and 4 to 6 along the south edge, each with its tag macro (orange) at the channel's mouth, and the four store banks (dark blue) standing upright in the two gaps, facing the centre.
-The placer pulls most of the logic into the middle band between the banks, and the dark streaks are rows of tree and hold buffers.
+The placer pulls most of the logic into the middle band between the banks, away from the outer pairs.
 
 ## Status
 

@@ -89,20 +89,14 @@ $(BE)/4_cts.odb: $(BE)/4_4_repair.odb
 # The spread over all registers of a clock is held to a tenth of its period,
 # so that no path loses more than that to skew, and the latest arrival to 60%
 # of the period, since 5% OCV on two unshared branches of that length costs up
-# to 6% of the cycle. The same report with a 1 ps spread budget must fail.
+# to 6% of the cycle. The same report with a 1 ps spread budget must fail,
+# and is run first.
 CLOCK_DB ?= $(BE)/4_cts.odb
 CLOCK_PARASITICS ?= placement
 export CLOCK_MAX_SPREAD_PCT ?= 10
 export CLOCK_MAX_INSERTION_PCT ?= 60
 clock_report:
 	@test -f $(CLOCK_DB) || { echo "clock: $(CLOCK_DB) is missing"; exit 1; }
-	@rm -f $(basename $(CLOCK_DB))_clocks.rpt
-	@failed=0; $(foreach corner,slow fast, \
-	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(strip $(call view_libs,$(corner)))" INPUT_DB=$(CLOCK_DB) \
-	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(BE_OPENROAD) scripts/clock_report.tcl > $(BE)/logs/clock_$(corner).log 2>&1 || \
-	    { grep -q '^clock: FAIL' $(BE)/logs/clock_$(corner).log || { tail -5 $(BE)/logs/clock_$(corner).log; exit 1; }; failed=1; }; \
-	  grep '^clock:' $(BE)/logs/clock_$(corner).log | tee -a $(basename $(CLOCK_DB))_clocks.rpt;) \
-	test $$failed -eq 0
 	@if CLOCK_MAX_SPREAD_PCT=0.1 CLOCK_CORNER=slow CLOCK_LIBS="$(strip $(call view_libs,slow))" INPUT_DB=$(CLOCK_DB) \
 	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(BE_OPENROAD) scripts/clock_report.tcl > $(BE)/logs/clock_bad.log 2>&1; then \
 	  echo "clock: the report passed a 1 ps spread budget, so it sees no skew"; exit 1; \
@@ -111,6 +105,13 @@ clock_report:
 	else \
 	  tail -5 $(BE)/logs/clock_bad.log; exit 1; \
 	fi
+	@rm -f $(basename $(CLOCK_DB))_clocks.rpt
+	@failed=0; $(foreach corner,slow fast, \
+	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(strip $(call view_libs,$(corner)))" INPUT_DB=$(CLOCK_DB) \
+	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(BE_OPENROAD) scripts/clock_report.tcl > $(BE)/logs/clock_$(corner).log 2>&1 || \
+	    { grep -q '^clock: FAIL' $(BE)/logs/clock_$(corner).log || { tail -5 $(BE)/logs/clock_$(corner).log; exit 1; }; failed=1; }; \
+	  grep '^clock:' $(BE)/logs/clock_$(corner).log | tee -a $(basename $(CLOCK_DB))_clocks.rpt;) \
+	test $$failed -eq 0
 
 # routing
 $(BE)/5_1_grt.stamp: $(BE)/4_4_repair.stamp FORCE

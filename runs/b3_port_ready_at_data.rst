@@ -41,3 +41,5 @@ Global route and detailed routing were not run for B3.
 
 What the two runs show together is that every clock gate whose enable arrives late in the cycle loses 150 to 215 ps to the gate's early clock, whichever input makes it late.
 The next pass needs either gates placed and clocked beside their registers with a shallow subtree, which the trial in B2 did not achieve, or enables registered a cycle earlier.
+
+``make clock_report`` on the B3 tree gave a spread of 162.0 ps and an insertion of 821.8 ps at the slow corner, against 139.0 and 718.8 ps in B2, and its 1 ps budget case failed as it must.

@@ -25,7 +25,7 @@ Closed:
 - every bench run passes on the RTL, with the latency, bandwidth and fill-rate goals met;
 - coverage is 100% of lines and branches, with two reasoned exclusions, and runs in CI;
 - mutants catch 26 of 30 over all modules and 17 of 20 in control logic;
-- the bus plan check holds the stitched and placed design to the plan, in CI;
+- the bus plan check holds the stitched and placed design to the plan, and runs in CI on the stitched database;
 - synthesis, floorplan, pins, power grid, M7 reservation, scan swap, stitching, placement with repair, clock tree, restitching along the tree, repair after the tree, global route with repair; the floorplan check, four-state run, scan shift run, SLVT check and clock budget report, each seen to fail on a bad input.
 
 Open:
@@ -51,7 +51,7 @@ Open:
 | signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 8,383 M7 tracks blocked; global route used M2 to M7, M7 at 3.8%; detailed routing not finished | B2 |
 | clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 139.0 ps, insertion 718.8 ps at the slow corner | B2 |
 | static IR drop | 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run on a routed design; CI on accd50e: 8 passed, 0 failed (lock, design, bench, coverage, mutants, model, synthesis, four-state, flow to stitching, early sign-off, floorplan, bus plan) | CI |
+| sign-off | SIGNOFF PASS | not run on a routed design; CI on a clean clone of 9c3e819: 8 passed, 0 failed (lock, design, bench, coverage, mutants, model, synthesis, four-state, flow to stitching, early sign-off, floorplan, bus plan) | CI |
 
 Figures that include the SRAMs rest on the typical-only fakeram abstracts and are estimates.
 The runs are recorded in runs/index.rst.

@@ -43,3 +43,14 @@ What the two runs show together is that every clock gate whose enable arrives la
 The next pass needs either gates placed and clocked beside their registers with a shallow subtree, which the trial in B2 did not achieve, or enables registered a cycle earlier.
 
 ``make clock_report`` on the B3 tree gave a spread of 162.0 ps and an insertion of 821.8 ps at the slow corner, against 139.0 and 718.8 ps in B2, and its 1 ps budget case failed as it must.
+
+Run B4 then started the flow of 7c0ede5 on the reverted RTL.
+Its placement (P9, 10 threads) gave WNS -14.8 ps and TNS -273 ps, and its tree and repair::
+
+    timing: tree slow setup WNS -243.1 ps TNS -81135.9 ps, hold WNS -88.7 ps TNS -29706.2 ps
+    timing: setup_repair slow setup WNS -84.0 ps TNS -704.6 ps, hold WNS -88.7 ps TNS -29740.6 ps
+    timing: hold_repair slow setup WNS -84.0 ps TNS -6432.8 ps, hold WNS 5.5 ps TNS 0.0 ps
+    timing: repaired slow setup WNS -108.2 ps TNS -6938.8 ps, hold WNS 5.5 ps TNS 0.0 ps
+
+Hold repair with the HB cells after the tree also costs setup (TNS from -0.7 to -6.4 ns), as it did after global route in B2.
+Its global route had not finished when this record was written.

@@ -188,3 +188,23 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not run
      - not read
      - b3_port_ready_at_data.rst
+   * - P9
+     - 7c0ede5, 10 threads
+     - detailed placement
+     - -14.8
+     - -273
+     - not run
+     - not run
+     - not run
+     - not read
+     - b3_port_ready_at_data.rst
+   * - B4 tree
+     - 7c0ede5 (placement of P9)
+     - clock tree and repair
+     - -108.2
+     - -6,939
+     - +3.3
+     - not run
+     - not run
+     - not read
+     - b3_port_ready_at_data.rst

@@ -81,11 +81,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "while shifting, every flop takes SI, so a reset pin reaches its synchroniser only through a scan mux that scan_en = 1 deselects"
+# No entry for shift: sign-off searches no crossing in a mode that only shifts
+# the scan chains, and an entry that matches nothing fails.
 
 [[inserted]]
 hold = { scan_en = 0 }

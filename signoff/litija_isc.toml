@@ -1,6 +1,9 @@
 include = "signoff/litija_isc.limits.toml"
 name = "litija_isc"
 design = "design.json"
+# About 126,000 cells and 22 macros: every tool of the run gets four times its
+# default time-out.
+patience = 4
 
 [files]
 synth = "build/litija_isc/1_synth.v"

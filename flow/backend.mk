@@ -116,6 +116,10 @@ clock_report:
 # routing
 $(BE)/5_1_grt.stamp: $(BE)/4_4_repair.stamp FORCE
 	$(call stamp,$< $(BE_FLOW)/global_route.tcl $(BE_TIMING),$(BE_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
+# The stage writes its unrepaired database on the way; a missing one is made
+# by running the whole stage.
+$(BE)/5_1_grt_unrepaired.odb:
+	$(MAKE) --no-print-directory $(BE)/5_1_grt.odb
 $(BE)/5_1_grt.odb: $(BE)/5_1_grt.stamp | $(BE)/4_cts.odb
 	$(call backend_stage,$(BE)/4_cts.odb,CONGESTION_REPORT=$(BE)/5_1_grt_congestion.rpt FAILED_DB=$(BE)/5_1_grt-failed.odb \
 	  ROUTED_ONLY_DB=$(BE)/5_1_grt_unrepaired.odb $(BE_OPENROAD) $(BE_FLOW)/global_route.tcl)
@@ -132,10 +136,15 @@ congestion_spots:
 	  grep '^congestion:' $(BE)/logs/congestion_spots.log; \
 	done
 
+# DRT_INPUT=$(BE)/5_1_grt_unrepaired.odb routes the global route as it was
+# before the repairs on its parasitics, which the same stage writes first.
+# Those repairs took over 80 minutes in run B4, and that run used it to reach
+# sign-off within one session; its timing is then the tree's, unrepaired.
+DRT_INPUT ?= $(BE)/5_1_grt.odb
 $(BE)/5_2_drt.stamp: $(BE)/5_1_grt.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(DRT_END_ITERATION))
-$(BE)/5_2_drt.odb: $(BE)/5_2_drt.stamp | $(BE)/5_1_grt.odb
-	$(call backend_stage,$(BE)/5_1_grt.odb,DRC_REPORT=$(BE)/5_2_drt_violations.rpt $(BE_OPENROAD) $(BE_FLOW)/route.tcl)
+	$(call stamp,$< $(BE_FLOW)/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(DRT_END_ITERATION) $(notdir $(DRT_INPUT)))
+$(BE)/5_2_drt.odb: $(BE)/5_2_drt.stamp | $(DRT_INPUT)
+	$(call backend_stage,$(DRT_INPUT),DRC_REPORT=$(BE)/5_2_drt_violations.rpt $(BE_OPENROAD) $(BE_FLOW)/route.tcl)
 
 $(BE)/5_route.odb: $(BE)/5_2_drt.odb
 	cp $< $@

@@ -9,7 +9,13 @@ write_verilog -remove_cells $::env(PHYSICAL_ONLY_CELLS) $::env(FINAL_VERILOG)
 # timing on extracted parasitics
 if {![grt::have_detailed_route [ord::get_db_block]]} { error "final: the database holds no detailed route to extract" }
 source $::env(FLOW_DIR)/corners.tcl
+# extract_parasitics fills the database alone. Timing reads the wires only from
+# a SPEF: without it the final report of run B4 timed pin loads and no wire,
+# and read setup 210 ps better than sign-off.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file dirname $::env(OUTPUT_DB)]/6_final.spef
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 report_slack final

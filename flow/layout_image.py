@@ -52,7 +52,7 @@ for y in range(height):
 box(block.getCoreArea(), (0, 150, 0), fill=False)
 for blockage in block.getBlockages():
     box(blockage.getBBox(), (220, 60, 60))
-colours = {"fakeram7_256x256": (40, 70, 170), "fakeram7_64x256": (70, 130, 210), "fakeram7_64x28": (230, 150, 30)}
+colours = {"fakeram7_256x256": (20, 30, 120), "fakeram7_64x256": (150, 40, 160), "fakeram7_64x28": (230, 150, 30)}
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     if master in colours:
@@ -60,7 +60,7 @@ for inst in block.getInsts():
         box(inst.getBBox(), (0, 0, 0), fill=False)
 # signal wiring of a routed design, lower layers first
 layer_colours = {"M2": (110, 110, 110), "M3": (150, 150, 150), "M4": (200, 60, 60),
-                 "M5": (60, 170, 60), "M6": (70, 110, 230), "M7": (230, 200, 40)}
+                 "M5": (60, 170, 60), "M6": (120, 200, 230), "M7": (230, 200, 40)}
 segments = {name: [] for name in layer_colours}
 for net in block.getNets():
     if net.isSpecial() or net.getWire() is None:
@@ -85,6 +85,16 @@ for net in block.getNets():
 for name, lines in segments.items():
     for x0, y0, x1, y1 in lines:
         box(odb.Rect(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), layer_colours[name])
+# Wires over a macro would hide it, so its outline is drawn again on top, two
+# pixels wide in its own colour.
+for inst in block.getInsts():
+    master = inst.getMaster().getName()
+    if master in colours:
+        rect = inst.getBBox()
+        grow = int(1 / scale)
+        box(rect, colours[master], fill=False)
+        box(odb.Rect(rect.xMin() + grow, rect.yMin() + grow, rect.xMax() - grow, rect.yMax() - grow),
+            colours[master], fill=False)
 routed = sum(len(lines) for lines in segments.values())
 print(f"image: {routed} routed segments drawn" if routed else "image: no routed wires")
 

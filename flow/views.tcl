@@ -8,6 +8,8 @@ set views $::env(VIEWS_DIR)
 if {![grt::have_detailed_route [ord::get_db_block]]} { error "views: the database holds no detailed route to extract" }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/${name}_$corner.spef
+# The timing model reads the wires from the SPEF, not from the extraction.
+read_spef $views/${name}_$corner.spef
 
 # The timing model would count the clock port's driving cell into every arc,
 # so the functional SDC is read with its driving cells dropped.

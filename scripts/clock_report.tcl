@@ -6,7 +6,13 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_propagated_clock [all_clocks]
 switch $::env(CLOCK_PARASITICS) {
   placement { estimate_parasitics -placement }
-  extracted { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+  extracted {
+    # Timing reads extracted wires only from a SPEF.
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(INPUT_DB)]_clock_$::env(CLOCK_CORNER).spef
+    write_spef $spef
+    read_spef $spef
+  }
   default { error "clock: no parasitics named $::env(CLOCK_PARASITICS)" }
 }
 set ::clock_tree_built 1

@@ -59,6 +59,18 @@ if args.break_chain is not None:
 
 # cell models
 subprocess.run([sys.executable, "scripts/kit_models.py", f"{flow_home}/platforms/asap7/verilog/stdcell", str(work / "cells")], check=True)
+# The kit's flops are primitives whose output changes in the same instant as
+# their clock. Behind a clock tree, a flop whose clock passes more buffers then
+# already sees its neighbour's new value in a run without delays, and the chain
+# drops a bit (chain 0 of run B4 failed so). Each flop's output gets 20 ps, far
+# inside the 10 ns shift cycle.
+delayed = 0
+for path in (work / "cells").glob("*SEQ*.v"):
+    text, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #0.02 (\2, \3);", path.read_text(), flags=re.M)
+    path.write_text(text)
+    delayed += count
+if delayed == 0:
+    sys.exit("scan_shift: no flop output found to delay in the cell models")
 physical = []
 for flavour in ("R", "L", "SL"):
     for name in ("TAPCELL", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"):

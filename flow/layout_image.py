@@ -35,7 +35,8 @@ columns, rows = width // step + 1, height // step + 1
 area = [[0.0] * columns for _ in range(rows)]
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or not inst.isPlaced():
+    # fill, decap and taps would make every filled row look full
+    if master.isBlock() or not inst.isPlaced() or master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     rect = inst.getBBox()
     column = int(((rect.xMin() + rect.xMax()) / 2 - die.xMin()) * scale) // step

@@ -208,3 +208,23 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not run
      - not read
      - b3_port_ready_at_data.rst
+   * - B4 route
+     - 7c0ede5 (tree of B4)
+     - global route, before its repairs
+     - -172.6
+     - -147,660
+     - -111.7
+     - 0
+     - not run
+     - not read
+     - b4_routed.rst
+   * - B4
+     - d3970bf (routing of B4)
+     - detailed route, fill, GDS, whole sign-off run
+     - -232.9
+     - -178,500
+     - -84.4
+     - 0
+     - 0 (router, drc deck)
+     - 18,589 (cells, sign-off)
+     - b4_routed.rst

@@ -564,7 +564,13 @@ def long_stretch(block, limits):
 def wrong_layer(block, limits):
     # one bus net given an M8 wire, which also makes the database count as routed
     sink = find(block, "u_fetch2.fill_reg_data[3]_reg").findITerm("D")
+    # On a routed database the net has its wire already, and create would
+    # return none; the router's wire goes, and the M8 one takes its place.
+    if sink.getNet().getWire() is not None:
+        odb.dbWire.destroy(sink.getNet().getWire())
     wire = odb.dbWire.create(sink.getNet())
+    if wire is None:
+        raise SystemExit("check_bus_plan: self-test could not give the bus net a wire")
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     encoder.newPath(block.getTech().findLayer("M8"), "ROUTED")

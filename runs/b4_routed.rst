@@ -101,7 +101,7 @@ The first ``make signoff`` (flow of 566cbff) found three faults of the project's
 
 - the scan shift run failed on chain 0 (40 of 1,975 bits wrong): the kit's flops are primitives that change their output in the clock's own instant, so behind the tree a flop on a deeper branch took its neighbour's new value. Each flop's output now has 20 ps in the run's cell models (d3970bf), and all 16 chains then passed on the same netlist.
 
-The second ``make signoff`` (d3970bf, with ``SIGNOFF_RECORD=--record``, which wrote runs/signoff.csv) rebuilt fill, the final database and the GDS, and ended the whole run::
+The second ``make signoff`` (started at e0fb79e, with ``SIGNOFF_RECORD=--record``, which wrote runs/signoff.csv; its scan shift step ran the script as committed in d3970bf while the run went on) rebuilt fill, the final database and the GDS, and ended the whole run::
 
     SIGNOFF FAIL litija_isc (not signed off): 24 passed; failed: ir, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

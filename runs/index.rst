@@ -219,7 +219,7 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not read
      - b4_routed.rst
    * - B4
-     - d3970bf (routing of B4)
+     - e0fb79e (routing of 566cbff)
      - detailed route, fill, GDS, whole sign-off run
      - -232.9
      - -178,500

@@ -8,7 +8,7 @@ The block is flat ASAP7 at 1.06 GHz (943 ps) with 22 SRAM macros.
 
 ![routed layout of run B4](doc/images/b4_routed.png)
 
-The picture is the routed final database of run B4 (flow of d3970bf, RTL of 29a2cc0; drawn by flow/layout_image.py): the logic cells' area in grey (rows holding fill alone are white), signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
+The picture is the routed final database of run B4 (RTL of 29a2cc0, routed by the flow of 566cbff, filled and finished by that of e0fb79e; drawn by flow/layout_image.py as at 4dfedd1): the logic cells' area in grey (rows holding fill alone are white), signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
 Long M6 buses run across the middle band and over the macros; M7 carries mostly the two columns between the banks and the middle band, off the reserved tracks.
 The logic sits in the middle band and around the macros, and the west and east ends and the channels beside the north and south cluster macros hold fill alone.
 

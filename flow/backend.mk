@@ -8,6 +8,7 @@ export CTS_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER := M5
 export MACRO_TAP_LEVELS := 5
 export CLOCK_GATE_CELL := ICGx4_ASAP7_75t_R
+export MAX_GATE_SINKS := 48
 
 # scan ports
 export SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_R
@@ -60,31 +61,37 @@ final: $(BE)/6_final.odb $(BE)/6_final.gds
 
 # clock tree
 $(BE)/4_1_cts.stamp: $(PLACE_STAMP) FORCE
-	$(call stamp,$< $(BE_FLOW)/cts.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER) $(MACRO_TAP_LEVELS) $(CLOCK_GATE_CELL))
+	$(call stamp,$< $(BE_FLOW)/cts.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER) $(MACRO_TAP_LEVELS) $(CLOCK_GATE_CELL) $(MAX_GATE_SINKS))
 $(BE)/4_1_cts.odb: $(BE)/4_1_cts.stamp | $(PLACE_ODB)
 	$(call backend_stage,$(PLACE_ODB),$(BE_OPENROAD) $(BE_FLOW)/cts.tcl)
-
-$(BE)/4_2_balance.stamp: $(BE)/4_1_cts.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/cts_balance.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT))
-$(BE)/4_2_balance.odb: $(BE)/4_2_balance.stamp | $(BE)/4_1_cts.odb
-	$(call backend_stage,$(BE)/4_1_cts.odb,$(BE_OPENROAD) $(BE_FLOW)/cts_balance.tcl)
 
 # The chains are stitched again along the tree's leaves, and the chain list
 # of the final netlist is the one written here.
 SCAN_CHAIN_FINAL := $(BE)/scan_chains_final.txt
-$(BE)/4_3_restitch.stamp: $(BE)/4_2_balance.stamp FORCE
+$(BE)/4_2_restitch.stamp: $(BE)/4_1_cts.stamp FORCE
 	$(call stamp,$< $(BE_FLOW)/scan_restitch.py,$(SCAN_PASSES) $(SCAN_PORT_BUFFER))
-$(BE)/4_3_restitch.odb: $(BE)/4_3_restitch.stamp | $(BE)/4_2_balance.odb
-	$(call backend_stage,$(BE)/4_2_balance.odb,SCAN_CHAIN_INPUT=$(BE)/scan_chains.txt \
+$(BE)/4_2_restitch.odb: $(BE)/4_2_restitch.stamp | $(BE)/4_1_cts.odb
+	$(call backend_stage,$(BE)/4_1_cts.odb,SCAN_CHAIN_INPUT=$(BE)/scan_chains.txt \
 	  SCAN_CHAIN_LIST=$(SCAN_CHAIN_FINAL).tmp $(BE_OPENROAD) -python $(BE_FLOW)/scan_restitch.py)
 	@mv $(SCAN_CHAIN_FINAL).tmp $(SCAN_CHAIN_FINAL)
 
-$(BE)/4_4_repair.stamp: $(BE)/4_3_restitch.stamp FORCE
+# The repair on placement parasitics comes before the balance, so that the
+# balance is judged on the global route that the next stage repairs on, with
+# no stage between them that adds or moves more than its own tree cells. In
+# run C2 the repair came after the balance, and its 1,158 cells and a cloned
+# gate moved the branch means from 504-729 ps to 582-875 ps at the next
+# global route.
+$(BE)/4_3_repair.stamp: $(BE)/4_2_restitch.stamp FORCE
 	$(call stamp,$< $(BE_FLOW)/cts_repair.tcl $(BE_TIMING),$(BE_LIBS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
-$(BE)/4_4_repair.odb: $(BE)/4_4_repair.stamp | $(BE)/4_3_restitch.odb
-	$(call backend_stage,$(BE)/4_3_restitch.odb,$(BE_OPENROAD) $(BE_FLOW)/cts_repair.tcl)
+$(BE)/4_3_repair.odb: $(BE)/4_3_repair.stamp | $(BE)/4_2_restitch.odb
+	$(call backend_stage,$(BE)/4_2_restitch.odb,$(BE_OPENROAD) $(BE_FLOW)/cts_repair.tcl)
 
-$(BE)/4_cts.odb: $(BE)/4_4_repair.odb
+$(BE)/4_4_balance.stamp: $(BE)/4_3_repair.stamp FORCE
+	$(call stamp,$< $(BE_FLOW)/cts_balance.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT))
+$(BE)/4_4_balance.odb: $(BE)/4_4_balance.stamp | $(BE)/4_3_repair.odb
+	$(call backend_stage,$(BE)/4_3_repair.odb,$(BE_OPENROAD) $(BE_FLOW)/cts_balance.tcl)
+
+$(BE)/4_cts.odb: $(BE)/4_4_balance.odb
 	cp $< $@
 
 # Skew and insertion delay at the slow and fast corners, one session each.
@@ -117,7 +124,7 @@ clock_report:
 	test $$failed -eq 0
 
 # routing
-$(BE)/5_1_grt.stamp: $(BE)/4_4_repair.stamp FORCE
+$(BE)/5_1_grt.stamp: $(BE)/4_4_balance.stamp FORCE
 	$(call stamp,$< $(BE_FLOW)/global_route.tcl $(BE_TIMING),$(BE_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
 # The stage writes its unrepaired database on the way; a missing one is made
 # by running the whole stage.

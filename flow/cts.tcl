@@ -39,6 +39,83 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates made $::env(CLOCK_GATE_CELL)"
 
+# wide clock gates split by location
+# A gate that clocks a whole 256-bit line drove 256 to 299 registers on a
+# tree of its own, so in run C2 the tree clocked it up to 373 ps before its
+# registers, and its enables from the ports (rsp_ready, wake_ready) missed
+# setup by up to 131.7 ps after repair at global route. Each such gate gets
+# copies, one for every MAX_GATE_SINKS registers, which share its clock,
+# enable and test enable; its registers are cut into groups that lie
+# together (halved along the longer side of their box, over and over), and
+# each copy is placed at the middle of its group. Each gated branch is then a
+# level or two deep, and the balance stage below clocks the copies late
+# enough to meet their registers.
+proc split_sinks {sinks parts} {
+  if {$parts <= 1} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first [expr {$parts / 2}]
+  set cut [expr {int(round(double([llength $sinks]) * $first / $parts))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+proc place_at_middle {inst sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $inst setPlacementStatus PLACED
+}
+set max_sinks $::env(MAX_GATE_SINKS)
+set split_gates 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend sinks [list $iterm $x $y]
+  }
+  set parts [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
+  if {$parts <= 1} continue
+  set groups [split_sinks $sinks $parts]
+  place_at_middle $inst [lindex $groups 0]
+  for {set part 1} {$part < $parts} {incr part} {
+    set copy [odb::dbInst_create $block $gate_master [$inst getName]_part$part]
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} { error "cts: [$inst getName]/$pin is on no net" }
+      [$copy findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $block [$gated getName]_part$part]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink [lindex $groups $part] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_middle $copy [lindex $groups $part]
+    incr copies
+  }
+  incr split_gates
+}
+detailed_placement
+puts "cts: $split_gates clock gates over $max_sinks registers split, $copies copies added"
+
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 

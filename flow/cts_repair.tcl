@@ -35,8 +35,17 @@ while {[llength $pending]} {
     }
   }
 }
-foreach inst $tree_cells { $inst setDoNotTouch 1 }
-puts "timing: [llength $tree_cells] tree buffers and clock gates kept out of repair"
+# The clock gates are left free, as at global route, since the resizer will
+# not buffer a net that ends on a kept cell, and the enable of a split gate
+# reaches all its copies. ICG cells are barred, so the gates keep their size.
+set kept 0
+foreach inst $tree_cells {
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+set_dont_use [get_lib_cells ICG*]
+puts "timing: $kept tree buffers kept out of repair"
 
 # setup at the slow corner, hold at the fast one
 # Gate cloning is left out: in run C2 it copied the clock gate

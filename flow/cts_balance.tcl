@@ -3,6 +3,35 @@ source $::env(FLOW_DIR)/corners.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The repair before this stage kept the tree's buffers; they are released
+# here so that idle ones can be removed, and every buffer of the tree as it
+# leaves this stage, its own included, is kept again at the end.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+proc keep_tree {} {
+  set block [ord::get_db_block]
+  set kept 0
+  set pending [list [$block findNet clk] [$block findNet ring_clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match BUF* $cell]} {
+        $inst setDoNotTouch 1
+        incr kept
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $cell]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $kept
+}
+
 # gated branches
 # The builder balances the clock gates' tree against the registers' tree only
 # coarsely, and one trial spread clk over 245 ps at the slow corner. Each
@@ -265,5 +294,6 @@ foreach clock {clk ring_clk} {
 insert_chains $chains
 detailed_placement
 check_placement -verbose
+puts "cts: [keep_tree] tree buffers kept"
 
 write_db $::env(OUTPUT_DB)

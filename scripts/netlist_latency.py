@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import os
 import pathlib
 import re
 import subprocess
 import sys
 import time
+import tomllib
 
 CLUSTERS = 6
 HIT_BOUND = 4
@@ -16,13 +18,42 @@ LINE_BITS = 256
 BLOCK_PERIOD_NS = 0.943
 HIT_GBPS_GOAL = 271.0
 FILL_RATE_GOAL = 4.0
+CLUSTER_OUTPUTS = ("req_ready", "rsp_valid", "rsp_hit", "rsp_thread", "rsp_line", "wake_valid", "wake_mask")
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MONITOR = ROOT / "verify" / "netlist_latency_monitor.sv"
+SIGNOFF_CONFIG = ROOT / "signoff" / "litija_isc.toml"
 
 
 def fail(message):
     sys.exit(f"netlist_latency: {message}")
+
+
+# output budget
+# The largest functional-mode output delay over every cluster output, from the
+# sign-off configuration and the limits file that it includes.
+def output_delay_ns(config_path):
+    config_path = pathlib.Path(config_path)
+    if not config_path.is_file():
+        fail(f"sign-off configuration {config_path} is missing")
+    config = tomllib.loads(config_path.read_text())
+    entries = list(config.get("timing", {}).get("port", []))
+    if "include" in config:
+        included = ROOT / config["include"]
+        if not included.is_file():
+            fail(f"{config_path.name} includes {included}, which is missing")
+        entries += tomllib.loads(included.read_text()).get("timing", {}).get("port", [])
+    delays = []
+    for cluster in range(1, CLUSTERS + 1):
+        for output in CLUSTER_OUTPUTS:
+            port = f"cluster{cluster}_{output}"
+            found = [max(entry["output_ns"]) for entry in entries
+                     if "output_ns" in entry and fnmatch.fnmatchcase(port, entry["name"])
+                     and "func" in entry.get("modes", ["func"])]
+            if not found:
+                fail(f"no functional output budget for {port} in {config_path.name}")
+            delays += found
+    return max(delays)
 
 
 # bench copy for Icarus
@@ -79,6 +110,28 @@ def convert_bench(source, target):
         else:
             fail(f"bench copy: unparsed test selection line: {line.strip()}")
     text = text[:found.start()] + "\n".join(chain) + "\n" + text[found.end():]
+
+    # output sample point
+    found = re.search(r"^  always @\(negedge clk\) begin\n    for \(int c = 0; c < CLUSTERS; c\+\+\) begin\n"
+                      r"((?:      s_\w+\[c\] = dut_\w+\[c\];\n)+)    end\n  end\n", text, flags=re.M)
+    if not found:
+        fail("bench copy: output sample at the falling edge not found")
+    sampled = set(re.findall(r"s_(\w+)\[c\] = dut_\1\[c\];", found.group(1)))
+    if sampled != set(CLUSTER_OUTPUTS):
+        fail(f"bench copy: the falling-edge sample takes {sorted(sampled)}")
+    sample = ("  real output_delay_ns = -1.0;\n"
+              "  event output_sample;\n\n"
+              "  initial\n"
+              "    if (!$value$plusargs(\"output_delay_ns=%f\", output_delay_ns))\n"
+              "      $fatal(1, \"no +output_delay_ns, so the cluster outputs have no sample point\");\n\n"
+              "  // Outputs are sampled where the cluster output budget ends, the period less the output delay after\n"
+              "  // the edge, since sign-off lets them settle until then and the falling edge comes earlier at 943 ps.\n"
+              "  always @(posedge clk) begin\n"
+              "    #(period_ns - output_delay_ns);\n"
+              "    for (int c = 0; c < CLUSTERS; c++) begin\n" + found.group(1) + "    end\n"
+              "    -> output_sample;\n"
+              "  end\n")
+    text = text[:found.start()] + sample + text[found.end():]
     target.write_text(text)
 
 
@@ -419,6 +472,10 @@ def run(args):
     if args.clock_advance_ns and not args.sdf:
         fail("a clock advance needs the SDF, since it stands for the clock tree's delay")
 
+    delay = output_delay_ns(args.signoff_config)
+    if not 0.0 < delay < args.period_ns:
+        fail(f"output delay {delay:.3f} ns leaves no sample point in a period of {args.period_ns:.3f} ns")
+
     binary = work / "sim.vvp"
     if args.skip_build:
         if not binary.is_file():
@@ -429,12 +486,12 @@ def run(args):
     for test in args.tests:
         log = work / f"{test}{args.tag}.log"
         plusargs = [f"+test={test}", f"+period_ns={args.period_ns}", f"+clock_advance_ns={args.clock_advance_ns}",
-                    f"+load_period_ns={args.load_period_ns}"]
+                    f"+load_period_ns={args.load_period_ns}", f"+output_delay_ns={delay}"]
         stamp = time.time()
         with open(log, "w") as channel:
             channel.write(f"NETSIM run test={test} netlist={args.netlist} sdf={args.sdf or 'none'} "
                           f"period_ns={args.period_ns} clock_advance_ns={args.clock_advance_ns} "
-                          f"load_period_ns={args.load_period_ns}\n")
+                          f"load_period_ns={args.load_period_ns} output_delay_ns={delay}\n")
             channel.flush()
             try:
                 result = subprocess.run(["vvp", "-n", str(binary), *plusargs], stdout=channel, stderr=subprocess.STDOUT,
@@ -447,7 +504,7 @@ def run(args):
 
 
 # log checks
-def read_log(path):
+def read_log(path, delay):
     path = pathlib.Path(path)
     if not path.is_file():
         fail(f"log {path} is missing")
@@ -465,7 +522,25 @@ def read_log(path):
         print(header)
     if not re.search(r"^BENCH PASS$", text, flags=re.M):
         problems.append(f"{path.name}: no BENCH PASS")
-    return text, problems
+
+    sample = None
+    periods = re.findall(r"^NETSIM run .* period_ns=(\S+)", text, flags=re.M)
+    points = re.findall(r"^NETSIM output_sample_ns (\S+) output_delay_ns \S+ samples (\d+) misplaced (\d+)$", text,
+                        flags=re.M)
+    if len(periods) != 1 or len(points) != 1:
+        problems.append(f"{path.name}: {len(periods)} run headers and {len(points)} output sample lines, one of each "
+                        f"expected")
+    else:
+        sample = float(points[0][0])
+        budget_point = float(periods[0]) - delay
+        if abs(sample - budget_point) > 0.0005:
+            problems.append(f"{path.name}: outputs sampled {sample:.3f} ns after the edge, the output budget gives "
+                            f"{budget_point:.3f} ns")
+        if int(points[0][1]) == 0:
+            problems.append(f"{path.name}: no output sample taken")
+        if int(points[0][2]):
+            problems.append(f"{path.name}: {points[0][2]} of {points[0][1]} output samples off the budget point")
+    return text, problems, sample
 
 
 def figure(text, name, path, problems):
@@ -486,9 +561,10 @@ def check(args):
     rows = []
     if not args.latency and not args.workload:
         fail("give a latency log, a workload log or both")
+    delay = output_delay_ns(args.signoff_config)
 
     if args.latency:
-        text, found = read_log(args.latency)
+        text, found, sample = read_log(args.latency, delay)
         problems += found
         name = pathlib.Path(args.latency).name
         hit_figure = figure(text, "hit_cycles", name, problems)
@@ -538,24 +614,26 @@ def check(args):
                 problems.append(f"{name}: no rsp_line settling line for cluster{cluster}")
                 continue
             hit_settle, late_hits, fill_settle, late_fills = settling[cluster]
-            if late_hits or late_fills:
-                misses.append(f"cluster{cluster} rsp_line settled after the bench's sample in {late_hits} hit and "
-                              f"{late_fills} fill cycles")
+            if sample is not None and (late_hits or late_fills or max(hit_settle, fill_settle) > sample + 0.0005):
+                misses.append(f"cluster{cluster} rsp_line settled after the output budget's sample point "
+                              f"({sample:.3f} ns) in {late_hits} hit and {late_fills} fill cycles, latest "
+                              f"{max(hit_settle, fill_settle):.3f} ns")
             rows.append((f"cluster{cluster}", hits, hit_cycles, replies, reply_cycles, fills, fill_cycles, hit_settle,
                          fill_settle))
         if hit_figure is not None and len(monitor) == CLUSTERS and hit_figure != worst_hit:
             problems.append(f"{name}: FIGURE hit_cycles {hit_figure:g}, the ports gave {worst_hit}")
         if miss_figure is not None and len(monitor) == CLUSTERS and miss_figure != worst_fill:
             problems.append(f"{name}: FIGURE miss_cycles {miss_figure:g}, the ports gave {worst_fill}")
-        print(f"latency ({name})")
+        print(f"latency ({name}), outputs sampled at {sample if sample is not None else float('nan'):.3f} ns")
         print(f"{'port':10} {'hits':>6} {'hit':>4} {'misses':>7} {'reply':>6} {'fills':>6} {'fill':>5} "
-              f"{'hit settle':>11} {'fill settle':>12}")
+              f"{'hit settle':>11} {'fill settle':>12} {'fill margin':>12}")
         for row in rows:
+            margin = f"{sample - row[8]:9.3f} ns" if sample is not None else "      n/a"
             print(f"{row[0]:10} {row[1]:6d} {row[2]:4d} {row[3]:7d} {row[4]:6d} {row[5]:6d} {row[6]:5d} "
-                  f"{row[7]:8.3f} ns {row[8]:9.3f} ns")
+                  f"{row[7]:8.3f} ns {row[8]:9.3f} ns {margin:>12}")
 
     if args.workload:
-        text, found = read_log(args.workload)
+        text, found, _ = read_log(args.workload, delay)
         problems += found
         name = pathlib.Path(args.workload).name
         gbps = figure(text, "hit_gbps", name, problems)
@@ -599,12 +677,14 @@ run_parser.add_argument("--clock-advance-ns", type=float, default=0.0)
 run_parser.add_argument("--load-period-ns", type=float, default=0.0,
                         help="clock period while the ring loads the store and the ports are idle; 0 keeps the run period")
 run_parser.add_argument("--timeout", type=int, default=5400)
+run_parser.add_argument("--signoff-config", default=str(SIGNOFF_CONFIG), help="gives the cluster output budget")
 run_parser.add_argument("--skip-build", action="store_true", help="run the tests on the work folder's existing build")
 run_parser.add_argument("--tag", default="", help="added to each log's name")
 run_parser.add_argument("tests", nargs="+")
 check_parser = commands.add_parser("check")
 check_parser.add_argument("--latency")
 check_parser.add_argument("--workload")
+check_parser.add_argument("--signoff-config", default=str(SIGNOFF_CONFIG), help="gives the cluster output budget")
 args = parser.parse_args()
 
 if args.command == "run":

@@ -8,6 +8,7 @@ NETSIM_NETLIST ?= $(FINAL_VERILOG)
 NETSIM_BENCH ?= tb/litija_isc_tb.sv
 NETSIM_PERIOD_NS ?= 0.943
 NETSIM_TESTS ?= latency workload
+NETSIM_CONFIG ?= signoff/litija_isc.toml
 NETSIM_SDF := $(NETSIM_DIR)/6_final_slow.sdf
 NETSIM_ARRIVAL := $(NETSIM_DIR)/clock_arrival.txt
 NETSIM_RUN := $(NETSIM_DIR)/sdf_$(NETSIM_PERIOD_NS)
@@ -33,19 +34,26 @@ netlist-latency: netlist-sdf
 	@test -s $(NETSIM_NETLIST) || { echo "netlist-latency: $(NETSIM_NETLIST) is missing"; exit 1; }
 	python3 scripts/netlist_latency.py run --netlist $(NETSIM_NETLIST) --bench $(NETSIM_BENCH) --work $(NETSIM_RUN) \
 	  --sdf $(NETSIM_SDF) --period-ns $(NETSIM_PERIOD_NS) --load-period-ns $(NETSIM_LOAD_PERIOD_NS) \
-	  --clock-advance-ns $$(awk '/^clk_mean_arrival_ps/ {print $$2 / 1000}' $(NETSIM_ARRIVAL)) $(NETSIM_TESTS)
-	python3 scripts/netlist_latency.py check --latency $(NETSIM_RUN)/latency.log --workload $(NETSIM_RUN)/workload.log
+	  --clock-advance-ns $$(awk '/^clk_mean_arrival_ps/ {print $$2 / 1000}' $(NETSIM_ARRIVAL)) \
+	  --signoff-config $(NETSIM_CONFIG) $(NETSIM_TESTS)
+	python3 scripts/netlist_latency.py check --signoff-config $(NETSIM_CONFIG) \
+	  --latency $(NETSIM_RUN)/latency.log --workload $(NETSIM_RUN)/workload.log
 
-# The same runs without delays, with 20 ps at each flop output.
+# The same runs without delays, with 20 ps at each flop output. The outputs
+# settle 20 ps after the edge here, so the sample point at the end of the
+# output budget, which these runs share, decides nothing.
 netlist-latency-zero:
 	@test -s $(NETSIM_NETLIST) || { echo "netlist-latency-zero: $(NETSIM_NETLIST) is missing"; exit 1; }
 	python3 scripts/netlist_latency.py run --netlist $(NETSIM_NETLIST) --bench $(NETSIM_BENCH) --work $(NETSIM_ZERO) \
-	  --period-ns $(NETSIM_PERIOD_NS) $(NETSIM_TESTS)
-	python3 scripts/netlist_latency.py check --latency $(NETSIM_ZERO)/latency.log --workload $(NETSIM_ZERO)/workload.log
+	  --period-ns $(NETSIM_PERIOD_NS) --signoff-config $(NETSIM_CONFIG) $(NETSIM_TESTS)
+	python3 scripts/netlist_latency.py check --signoff-config $(NETSIM_CONFIG) \
+	  --latency $(NETSIM_ZERO)/latency.log --workload $(NETSIM_ZERO)/workload.log
 
 # Each case holds one fault and names, in its first line, what the check must
 # print on it. The check must fail with that line.
-NETSIM_BAD_CASES := tests/cases/netlist_latency_fill_10_cycles.txt tests/cases/netlist_latency_no_hit_figure.txt
+NETSIM_BAD_CASES := tests/cases/netlist_latency_fill_10_cycles.txt tests/cases/netlist_latency_no_hit_figure.txt \
+  tests/cases/netlist_latency_fill_after_budget.txt tests/cases/netlist_latency_sampled_at_falling_edge.txt \
+  tests/cases/netlist_latency_sample_off_point.txt
 
 netlist-latency-self-test:
 	@for case in $(NETSIM_BAD_CASES); do \

@@ -82,6 +82,44 @@ module netlist_latency_monitor;
   final
     $display("NETSIM ended at edge %0d, %0d edges above the run period", progress_edges, load_edges);
 
+  // output sample point
+  // Each sample of the bench copy must come once a cycle, the output delay
+  // short of the period that was in force at its edge. The period is read at
+  // every edge because the store load changes it.
+  real output_delay_ns = -1.0;
+  realtime sample_edge = 0;
+  real sample_period_ns = 0.0;
+  int cycle_samples = 0;
+  int samples = 0;
+  int misplaced_samples = 0;
+
+  initial begin
+    void'($value$plusargs("output_delay_ns=%f", output_delay_ns));
+    #0;
+    if (output_delay_ns <= 0.0 || output_delay_ns >= litija_isc_tb.period_ns)
+      $fatal(1, "NETSIM output delay %.3f ns leaves no sample point in %.3f ns", output_delay_ns, litija_isc_tb.period_ns);
+  end
+
+  always @(litija_isc_tb.output_sample) begin
+    samples++;
+    cycle_samples++;
+    if ($realtime - sample_edge > sample_period_ns - output_delay_ns + 0.0011 ||
+        $realtime - sample_edge < sample_period_ns - output_delay_ns - 0.0011)
+      misplaced_samples++;
+  end
+
+  always @(posedge litija_isc_tb.clk) begin
+    if (sample_edge > 0 && cycle_samples != 1)
+      misplaced_samples++;
+    cycle_samples = 0;
+    sample_edge = $realtime;
+    sample_period_ns = litija_isc_tb.period_ns;
+  end
+
+  final
+    $display("NETSIM output_sample_ns %.3f output_delay_ns %.3f samples %0d misplaced %0d", run_period_ns - output_delay_ns,
+             output_delay_ns, samples, misplaced_samples);
+
   // latency at each cluster port
   for (genvar c = 0; c < CLUSTERS; c++) begin : port
 
@@ -106,7 +144,7 @@ module netlist_latency_monitor;
     int worst_fill = 0;
     int ready_low = 0;
 
-    // rsp_line settling, against the bench's sample at the falling edge
+    // rsp_line settling, against the output sample
     realtime line_change = 0;
     realtime edge_time = 0;
     realtime sample_time = 0;
@@ -135,7 +173,7 @@ module netlist_latency_monitor;
       edge_time = $realtime;
     end
 
-    always @(negedge litija_isc_tb.clk) begin
+    always @(litija_isc_tb.output_sample) begin
       sample_time = $realtime;
       sampled_req_ready = litija_isc_tb.dut_req_ready[c];
       sampled_rsp_valid = litija_isc_tb.dut_rsp_valid[c];

@@ -245,3 +245,234 @@ What the run leaves open
 - The store load runs at a 10 ns clock, so the ring's commands are not run at speed in this run.
 - The workload run reads only unknown lines in Icarus, so its data is not checked; loading its lines as the latency run does would give it data to check.
 - The netlist runs use a rewritten copy of the bench. The copy goes away once the bench itself declares ``reply_counter`` and ``reply_counter_known`` before use, returns ``choose_request``'s thread and line without output arguments, and selects its test without a ``case`` on a string, and once vvp no longer crashes on ``size()`` in an automatic task.
+
+Run N2: outputs sampled at the end of the output budget
+--------------------------------------------------------
+
+The sections above describe run N1, in which the bench sampled the cluster outputs at the falling edge, 0.472 ns after the edge at 0.943 ns.
+The cluster outputs have an output delay of 450 ps in the functional mode, counted from the mean clock arrival at the registers, so sign-off lets an output settle until the period less 450 ps (0.493 ns at 0.943 ns).
+N1 therefore sampled 21 ps earlier than the specification requires, and a netlist that met its output timing could still have failed it.
+
+Sample point
+~~~~~~~~~~~~
+
+From 86fdb4d the bench copy samples the seven cluster outputs once a cycle, the period less the output delay after the bench clock edge, which the clock advance already places at the registers' mean clock arrival.
+The output delay is the largest functional ``output_ns`` over every cluster output in the sign-off configuration and the limits file that it includes (0.450 ns), and the script passes it to the simulation as ``+output_delay_ns``.
+The period in force at each edge is used, so the point is 9.55 ns after the edge while the store loads at 10 ns.
+The monitor samples at the same event and judges ``rsp_line`` settling against it.
+It also counts every sample that does not come once a cycle within 1.1 ps of its point.
+The check fails on any such sample, and on a log whose point differs from the run's period less the configured delay.
+The bench itself still samples at the falling edge in its RTL runs.
+
+The zero-delay run (``make netlist-latency-zero``) uses the same copy and samples at the same point.
+Its outputs change 20 ps after the edge, so the point decides nothing there.
+On B4's netlist at 0.943 ns both of its runs passed again: every cluster hit in 4 cycles, replied to a miss in 3 and filled in 8, and the workload gave 1,900 hits in 1,900 cycles on every cluster and 4.000 fills a cycle.
+
+Each bad case of ``make netlist-latency-self-test`` failed with its own line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - line that the check printed
+   * - ``netlist_latency_fill_10_cycles.txt``
+     - ``MISS cluster4 fill 10 cycles, bound 9``
+   * - ``netlist_latency_no_hit_figure.txt``
+     - ``UNREAD netlist_latency_no_hit_figure.txt: FIGURE hit_cycles found 0 times``
+   * - ``netlist_latency_fill_after_budget.txt``
+     - ``MISS cluster2 rsp_line settled after the output budget's sample point (0.493 ns) in 0 hit and 6 fill cycles, latest 0.509 ns``
+   * - ``netlist_latency_sampled_at_falling_edge.txt``
+     - ``UNREAD netlist_latency_sampled_at_falling_edge.txt: outputs sampled 0.472 ns after the edge, the output budget gives 0.493 ns``
+   * - ``netlist_latency_sample_off_point.txt``
+     - ``UNREAD netlist_latency_sample_off_point.txt: 2 of 6313 output samples off the budget point``
+
+The monitor's count of misplaced samples was tried on a small stand-in for the bench, which is not in the repository.
+A sample 10 ps early, 10 ps late or after the next edge was counted in every cycle, and a sample at its point in none, through 53 edges of the slower load clock.
+The check also stopped on a missing sign-off configuration and on one without a functional output budget for the cluster ports.
+
+Results
+~~~~~~~
+
+N2 ran B4's ``6_final.v`` with an SDF written again from copies of B4's ``6_final.odb`` and ``6_final.spef``.
+It came out at the same size as N1's (134,701,074 bytes), with the clock at 560.0 ps as before, and the bench is that of 5715c2b.
+
+.. code-block:: none
+
+    make netlist-latency NETSIM_DIR=$DIR NETSIM_ODB=$DIR/6_final.odb NETSIM_SPEF=$DIR/6_final.spef \
+      NETSIM_NETLIST=$DIR/6_final.v NETSIM_PERIOD_NS=0.943 THREADS=1
+    make netlist-latency-zero NETSIM_DIR=$DIR NETSIM_NETLIST=$DIR/6_final.v NETSIM_PERIOD_NS=0.943
+
+At 0.943 ns the latency run still fails.
+The bench stops after 25 errors, which it reached in cluster4, so clusters 5 and 6 were not measured by ``make netlist-latency``.
+A second latency run, on a copy of the bench whose ``MAX_ERRORS`` was raised to 1,000 by ``sed`` outside the repository, reached every cluster.
+Its figures for clusters 1 to 4 equal those of the first run, and the table gives them for all six.
+
+.. list-table:: latency run N2, slow-corner SDF, 0.943 ns, outputs sampled at 0.493 ns
+   :header-rows: 1
+
+   * - port
+     - hits
+     - worst hit (bound 4)
+     - worst miss reply (bound 4)
+     - worst fill (bound 9)
+     - latest rsp_line change, hit cycles
+     - latest rsp_line change, fill cycles
+     - fill margin to the point
+     - late fill cycles
+     - fills the bench rejected
+   * - cluster1
+     - 1,424
+     - 4
+     - 3
+     - 8
+     - 0.412 ns
+     - 0.524 ns
+     - -31 ps
+     - 5
+     - 5
+   * - cluster2
+     - 1,424
+     - 4
+     - 3
+     - 8
+     - 0.418 ns
+     - 0.509 ns
+     - -16 ps
+     - 4
+     - 4
+   * - cluster3
+     - 1,424
+     - 4
+     - 3
+     - 8
+     - 0.434 ns
+     - 0.525 ns
+     - -32 ps
+     - 8
+     - 8
+   * - cluster4
+     - 1,424
+     - 4
+     - 3
+     - 8
+     - 0.422 ns
+     - 0.555 ns
+     - -62 ps
+     - 8
+     - 8
+   * - cluster5
+     - 1,424
+     - 4
+     - 3
+     - 8
+     - 0.390 ns
+     - 0.537 ns
+     - -44 ps
+     - 8
+     - 8
+   * - cluster6
+     - 1,424
+     - 4
+     - 3
+     - 8
+     - 0.403 ns
+     - 0.485 ns
+     - 8 ps
+     - 0
+     - 0
+
+Every latency is within its bound, and only the data fails.
+Every fill that the bench rejected is a late cycle, and no fill that settled before the point was wrong.
+The first rejected fill::
+
+    BENCH FAIL t=39515000 edge=4253 cluster1 fill of line 0x000003d0 carries e1d767c379d762f3631X2cc6e3cc97c7e72307ce2e130c5cc35939861c598438, expected e1d767c379d762f363132cc6e3cc97c7e72307ce2e130c5cc35939861c598438
+
+.. list-table:: late fill cycles at 0.943 ns before and after the move
+   :header-rows: 1
+
+   * - port
+     - N1, sampled at the falling edge (0.472 ns)
+     - N2, sampled at the budget point (0.493 ns)
+   * - cluster1
+     - 8
+     - 5
+   * - cluster2
+     - 6
+     - 4
+   * - cluster3
+     - 8
+     - 8
+   * - cluster4
+     - 3 (the bench stopped)
+     - 8
+   * - cluster5
+     - not reached
+     - 8 (second run)
+   * - cluster6
+     - not reached
+     - 0 (second run)
+
+The workload run at 0.943 ns passed on its counts, as in N1, with 1,900 hits in 1,900 cycles on every cluster and 4.000 fills a cycle, and its data is still unchecked.
+
+At the longer periods the point moves with the period, and the verdicts differ from N1's.
+
+.. list-table:: N2 at the other periods, slow-corner SDF
+   :header-rows: 1
+
+   * - period
+     - sample point
+     - latency run
+     - workload run
+   * - 1.0 ns
+     - 0.550 ns
+     - fails: the 8 fills of cluster4 settle at 0.556 ns and are rejected, every other check passes (N1: wrong fills on clusters 1 to 5)
+     - passes on its counts
+   * - 1.1 ns
+     - 0.650 ns
+     - passes, 94 ps in hand on cluster4's fills (N1: the 8 fills of cluster4 rejected)
+     - passes on its counts
+
+These periods only place the miss, and a pass at 1.1 ns does not meet the exit criterion, which holds at the block's period.
+By these figures the run would pass from about 1.006 ns (cluster4's latest fill change plus the output delay), which was not run.
+
+.. list-table:: N2 run times, two runs side by side
+   :header-rows: 1
+
+   * - run
+     - time
+     - largest process
+   * - ``make netlist-sdf`` alone, 2 threads
+     - 1 min 29 s
+     - 2.4 GB
+   * - ``make netlist-latency NETSIM_PERIOD_NS=0.943``, 1 thread, in all
+     - 5 min 55 s
+     - 2.4 GB
+   * - of which the SDF read, the netlist annotated and compiled
+     - 24 s
+     -
+   * - of which the latency run (5,315 edges, stopped after 25 errors)
+     - 52 s
+     -
+   * - of which the workload run (5,452 edges)
+     - 180 s
+     -
+   * - latency run with ``MAX_ERRORS`` at 1,000 (6,404 edges), with its build
+     - 1 min 12 s
+     - 1.8 GB
+   * - ``make netlist-latency-zero``, 0.943 ns, in all
+     - 3 min 33 s
+     - 1.4 GB
+   * - ``make netlist-latency NETSIM_PERIOD_NS=1.1``, in all
+     - 5 min 4 s
+     - 2.4 GB
+
+What N2 leaves open
+~~~~~~~~~~~~~~~~~~~
+
+- The latency run still fails at 0.943 ns on clusters 1 to 5, so the exit criterion is not met on B4's netlist. The fill output paths settle 16 to 62 ps after the budget point, which agrees with sign-off's output miss on B4.
+- The run takes neither the 28 ps setup uncertainty nor the OCV derates that sign-off applies to the same paths, so a fill that settles less than 28 ps before the point passes here and fails there. Cluster6 (0.485 ns against 0.493 ns) is such a port.
+- The point comes from the specification's output budget in the sign-off configuration. The SDC sets the same 450 ps, but a tighter SDC delay would not move the point.
+- Icarus rounds each half of the 0.943 ns period to 0.472 ns at its 1 ps precision, so the run's clock is 944 ps (1,000 edges took 944.0 ns). The point stays 0.493 ns after the launching edge, but the registers' clock comes 561 ps ahead of the bench edge instead of 560, so the settling figures at 0.943 ns are 1 ps early (0.555 ns for cluster4, 0.556 ns at 1.0 and 1.1 ns).
+- Only ``rsp_line`` is timed for late settling. The other cluster outputs are sampled at the same point and judged only through the bench.
+- The figures for clusters 5 and 6 at 0.943 ns come from a run on a bench copy changed outside the repository, not from ``make netlist-latency``.
+- The items that N1 leaves open still stand.

@@ -125,7 +125,7 @@ def convert_bench(source, target):
               "    if (!$value$plusargs(\"output_delay_ns=%f\", output_delay_ns))\n"
               "      $fatal(1, \"no +output_delay_ns, so the cluster outputs have no sample point\");\n\n"
               "  // Outputs are sampled where the cluster output budget ends, the period less the output delay after\n"
-              "  // the edge, since sign-off lets them settle until then and the falling edge comes earlier at 943 ps.\n"
+              "  // the edge, because sign-off lets an output settle until then.\n"
               "  always @(posedge clk) begin\n"
               "    #(period_ns - output_delay_ns);\n"
               "    for (int c = 0; c < CLUSTERS; c++) begin\n" + found.group(1) + "    end\n"

@@ -248,6 +248,16 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not run
      - not read
      - b4_netlist_latency.rst
+   * - N2
+     - 86fdb4d (netlist of B4)
+     - latency and workload runs on the routed netlist, slow-corner delays, outputs sampled at the end of the output budget
+     - misses at 0.943 and 1.0 ns, passes at 1.1 ns
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - b4_netlist_latency.rst
    * - S2
      - f0a5a7b
      - synthesis, each unit and the block

@@ -1,0 +1,125 @@
+D1: split clock gates and a balance after the repair
+====================================================
+
+At run C2's global route every setup miss left after repair was the enable of a clock gate from a late port input (``rsp_ready``, ``wake_ready``), 131.7 ps at worst.
+Each such gate clocked a whole 256-bit line, 256 to 299 registers on a tree of its own, so the tree clocked it up to 373 ps before its registers, while the port's input budget counts from the registers' clock.
+Pass D1 splits those gates by location and moves the balance after the repair on placement parasitics, so that the balance is judged on the same global route that the repairs then use.
+
+What went in
+------------
+
+D1 took run C2's placement (RTL of 0b435f0, C2's netlist, the power grid of 5a85ed4) and the flow of 7fc9d3d, 2d76757 and d06390a:
+
+- every clock gate is an ICGx4 before the tree is built (ad7d497);
+- a gate over 48 registers (``MAX_GATE_SINKS``) gets copies that share its clock, enable and test enable, each clocking a group of about 43 registers that lie together; 49 gates got 269 copies;
+- the stages after the tree run in the order tree, restitch, repair on placement parasitics, balance on a global route, global route with its repairs;
+- the repair after the tree leaves the gates free for their enable nets and bars ICG cells, since it stopped (RSZ-3006) on a split gate's enable net that ended on kept copies;
+- the balance releases the tree buffers that the repair kept and keeps every tree buffer again at its end, since removing an idle kept buffer stopped it (ODB-0362);
+- no setup repair clones gates, and the balance repeats the long branches of the gates it moves (b0e3d5c, first run here).
+
+The split gates
+---------------
+
+On the tree as built (placement estimate, slow corner), a gate now clocks its registers 95 ps after its own clock pin on average (358 groups of 40 to 48 registers, 84 to 158 ps).
+The reply gate of u_fetch3 is clocked at 380 to 446 ps and its registers at about 536 ps; at C2's global route the single gate was clocked at 287.9 ps and its registers at about 660 ps.
+The latest register of clk came at 608.7 ps on the tree as built (C2: 637.7 ps).
+
+The balance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (D1, slow corner, global-route estimate)
+     - branch means of clk
+     - median
+   * - tree as built (370 branches)
+     - 497.3 to 708.0 ps
+     - 573.4 ps
+   * - after 51 gates were moved up (16 idle buffers removed)
+     - 497.5 to 627.8 ps
+     - 563.2 ps
+   * - chains added to the early branches
+     - 117 buffers, target 563.2 ps, 107 branches left up to a buffer delay (31.1 ps) late
+     -
+   * - the stage's own global route after its repairs
+     - 516.3 to 625.5 ps, single registers 497.1 to 631.7 ps
+     - 561.5 ps
+
+The repairs at global route now move the branch means by little: the widest branch moved from 627.8 to 625.5 ps, where in C2 the repair between the balance and the route moved them from 504-729 ps to 582-875 ps.
+The spread over all registers (134.6 ps) and the latest arrival (631.7 ps) are still over the tree's own budgets of 94.3 and 565.8 ps.
+The tree builder makes two trees, one to the 370 gates and one to the ungated registers, and delays the second by five or six buffers (about 160 ps) to meet the first; that sets the insertion delay.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of D1
+     - setup WNS / TNS at SS
+     - hold WNS at SS / FF
+     - notes
+   * - tree, placement estimate, before repair
+     - -445.2 ps / -64.2 ns
+     - -121.7 / -81.4 ps
+     -
+   * - after setup repair
+     - -64.7 ps / -7.6 ns
+     - -121.7 / -81.4 ps
+     - 60 buffers in, 13 out, 1,415 cells resized
+   * - after hold repair
+     - -73.4 ps / -9.5 ns
+     - +8.3 / -3.0 ps
+     - 1,800 hold buffers; 681 s for the stage
+   * - global route, before its repairs
+     - -233.2 ps / -133.3 ns
+     - -51.2 / -77.6 ps
+     - no overflow, 30.29% of the resources, 2,137,775 um of wire
+   * - after ``repair_design``
+     - -197.9 ps / -110.6 ns
+     - -51.2 / -77.6 ps
+     - 211 buffers on 124 nets with slew violations
+   * - after setup and hold repair
+     - -60.6 ps / -1.5 ns
+     - +10.0 / -29.7 ps
+     - 293 buffers in, 89 out, 1,466 cells resized, 109 hold buffers; 52% utilisation
+
+C2 at the same points: -341.2 ps before and -131.0 ps after the setup repair, hold -172.8 ps at FF before repair and -159 ps when the session ended.
+The stage took 79 minutes, of which the setup repair took about 30 and the hold repair about 32.
+The hold repair inserted buffers for about 500 iterations without lowering the total negative slack (-1.06 ns) before it found its way down to -0.11 ns.
+
+The worst setup path before repair ended on an AND3x1 with a 0.37 ns slew on 24 fF inside u_fetch4's miss table (``command_line_equal`` to ``g_entry[5].mask``), which the repairs mend.
+
+Paths by class at global route, after repair
+--------------------------------------------
+
+The setup misses left are two classes, both at the ports:
+
+- the enables of u_fetch6's and u_fetch4's output gates from ``wake_ready``, -60.6 ps at worst (six copies of u_fetch6.u_gate_out, three of u_fetch4.u_gate_out);
+- ``cluster3_rsp_line`` outputs from u_fetch3's output register, -53.2 ps at worst.
+
+The worst enable path (slow corner):
+
+.. code-block:: text
+
+     561.2 ^ u_fetch5.g_buffer[0].data[84]_reg/CLK   (mean register arrival, where the port's budget starts)
+     961.2 v input external delay                    400 ps
+    1004.9 v cluster6_wake_ready (in)
+    1037.4 v wire14331/Y (BUFx12f, 27.8 fF of wire from the port)
+    1135.5 ^ _149771_/Y (INVx5, 98.1 ps behind that wire)
+    1316.2 ^ u_fetch6.u_gate_out.u_icg_part5/ENA
+    1346.8 ^ u_fetch6.u_gate_out.u_icg_part5/CLK     (the gate's clock at 403.8 ps)
+     -63.1   library setup time (ICGx4)
+     -60.6   slack (VIOLATED)
+
+The gate is now clocked 157 ps before the mean register arrival, against 373 ps in C2, so the split took out most of the class.
+What is left is the wire from the port to the enable logic (about 130 ps before the first gate of the logic) and the ICGx4's setup time of 63 ps.
+
+The worst hold endpoints at FF are scan inputs of u_crossbar's return station 3 (-29.7 ps at ``gen_station[3].data_q[158]_reg/SI``).
+That register is clocked late because the tree builder put its leaf buffer (``clkbuf_2_0__f_u_crossbar.gen_station[3].station_clk_part5``) 40 to 54 um from all twelve of its registers, which gives its clock pin a 0.15 ns slew at FF and 50 ps of wire delay.
+
+Detailed routing
+----------------
+
+Detailed routing started at 17:50 on the repaired database (``5_1_grt.odb``) at 11 threads, with nothing else heavy beside it.

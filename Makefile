@@ -56,7 +56,8 @@ bench:
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := signoff-run signoff-scan-shift signoff-four-state signoff-floorplan signoff-bus-plan signoff-vt-share signoff-clocks
+SIGNOFF_STEPS := signoff-run signoff-scan-shift signoff-four-state signoff-floorplan signoff-bus-plan signoff-vt-share signoff-clocks \
+  signoff-views signoff-netlist-latency
 
 signoff: $(FINAL_ODB) $(FINAL_GDS) $(FINAL_VERILOG)
 	@passed=0; failed=0; \
@@ -93,6 +94,12 @@ signoff-vt-share:
 
 signoff-clocks:
 	$(MAKE) --no-print-directory clock_report CLOCK_DB=$(FINAL_ODB) CLOCK_PARASITICS=extracted
+
+signoff-views:
+	$(MAKE) --no-print-directory views
+
+signoff-netlist-latency:
+	$(MAKE) --no-print-directory netlist-latency
 
 # four-state run
 # No control output of the netlist may be unknown once reset has acted. The

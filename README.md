@@ -76,7 +76,7 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 | `make ci` | lock, design, bench, coverage and mutants through `signoff`; the model's tests; synthesis; the four-state netlist run; the flow through global placement and scan stitching; `signoff run --early` on that database; the floorplan and bus plan checks with their self-tests; the netlist latency check's self-test |
 | `make place` | synthesis, floorplan, pins, macros, power grid, M7 reservation, scan swap, placement with repair, stitching, and the placement timing report by path class |
 | `make cts route final views` | clock tree, routing, fill, final database and GDS, hand-off views |
-| `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the scan shift, four-state, floorplan, bus plan, SLVT and clock checks on the routed design (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
+| `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the scan shift, four-state, floorplan, bus plan, SLVT and clock checks on the routed design, the hand-off views with their read-back, and the netlist latency runs (`SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
 | `make clock_report` | skew and insertion delay of each clock at the slow and fast corners, held to their budgets |
 | `make views`, `make pin-table` | the hand-off views from the final database, each read back and compared with the netlist's ports; the pin order table for doc/pin_order.rst |
 | `make netlist-latency` | the bench's latency and workload runs on the routed netlist with slow-corner delays, per cluster |

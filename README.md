@@ -16,7 +16,8 @@ The logic sits in the middle band and around the macros, and the west and east e
 
 The design is **not signed off**.
 The last whole sign-off run is that of run B4 (RTL of 29a2cc0): its routed, filled GDS passed drc, lvs, routing, grid, placement, macros, equivalence, RTL match, gate-level runs, crossings and the constraint checks, and missed timing, clocks, slew and static IR drop (runs/signoff.csv, runs/b4_routed.rst).
-Since B4 the RTL, the floorplan, the power grid, the tree and the flow have changed, and pass C2 took the current RTL to global route only (runs/c2_tree_on_global_route.rst).
+Since B4 the RTL, the floorplan, the power grid, the tree and the flow have changed.
+Pass D1 (flow of 7fc9d3d to d06390a, on C2's placement of the current RTL) splits every clock gate over 48 registers by location and balances the tree after the repair on placement parasitics; at its global route, after repair, setup is -60.6 ps (24 endpoints) and hold at FF -29.7 ps, against -131.0 and -159 ps in C2 (runs/d1_split_gates.rst). D1 is in detailed routing at this commit.
 So every figure below from a routed design is still B4's.
 
 **RTL freeze** was declared at 29a2cc0.
@@ -33,7 +34,7 @@ Closed:
 - on the routed design of B4 (sign-off): drc, lvs, routing, grid, placement, macros, gate-level runs, equivalence, RTL match, structure, crossings, corners, parasitics, power, sdc, constrained and exceptions pass, and so do the scan shift, four-state, floorplan and SLVT checks.
 
 Open, each with its figure in signoff/pending:
-- setup (-232.9 ps) and hold (-84.4 ps), port-register skew (122.8 ps against 47.2) and clock slew, on B4's routed design. The tree is the main cause. Pass C2 balanced it on a global route, which put the branch means of the built tree from 498 to 825 ps into 640 to 729 ps on that route, but the repair after the tree and the next global route moved them to 582 to 875 ps; C2 gave setup -341.2 ps and hold -172.8 ps at its global route before repair, worse than B4, and was not routed. Its setup repair at global route then ended by itself at -131.0 ps with 15 endpoints failing, all clock-gate enables from late port inputs (`rsp_ready`, `wake_ready`), while its hold repair was still working on the late branch of u_fetch5.g_entry[4] (-159 ps) when this was written;
+- setup (-232.9 ps) and hold (-84.4 ps), port-register skew (122.8 ps against 47.2) and clock slew, on B4's routed design. The tree was the main cause. Pass D1 gives -60.6 ps and -29.7 ps at global route after repair, with branch means from 516 to 626 ps on that route; its setup misses left are the enables of the output gates from `wake_ready` (the wire from the port and the gate's setup time) and `cluster3_rsp_line` outputs, and its worst hold endpoints sit behind a leaf buffer that the tree builder put 40 to 54 um from its registers (runs/d1_split_gates.rst);
 - electrical: 387 slew violations and 12 scan ports without a buffer on B4; the restitch now inserts the port buffers (26 in C2), which no sign-off run has seen yet;
 - static IR drop of 8.4% and 9.0% on B4 at the tag macros; the grid is fixed in the flow (1.48% and 1.28% by OpenROAD's own analysis, an estimate) but not yet signed off;
 - the post-route ECO stage (5_3_eco) is in the flow; its repairs took B4's setup from -232.9 to -87.5 ps and FF hold from -84.4 to -47.5 ps before routing (run E1), but its routing of the touched nets has not been run to the end;

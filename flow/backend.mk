@@ -167,11 +167,16 @@ $(BE)/5_3_eco.stamp: $(BE)/5_2_drt.stamp FORCE
 $(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_2_drt.odb
 	$(call backend_stage,$(BE)/5_2_drt.odb,DRC_REPORT=$(BE)/5_3_eco_violations.rpt FAILED_DB=$(BE)/5_3_eco-failed.odb $(BE_OPENROAD) $(BE_FLOW)/eco.tcl)
 
-$(BE)/5_route.odb: $(BE)/5_3_eco.odb
+# ECO_STAGE=0 takes the routed design to fill without the ECO stage, so that
+# a pass can be measured at sign-off as routed. The copy is made every time,
+# since the two choices leave the same file behind.
+ECO_STAGE ?= 1
+ROUTE_STAGE := $(if $(filter 0,$(ECO_STAGE)),5_2_drt,5_3_eco)
+$(BE)/5_route.odb: $(BE)/$(ROUTE_STAGE).odb FORCE
 	cp $< $@
 
 # fill and final database
-$(BE)/6_1_fill.stamp: $(BE)/5_3_eco.stamp FORCE
+$(BE)/6_1_fill.stamp: $(BE)/$(ROUTE_STAGE).stamp FORCE
 	$(call stamp,$< $(BE_FLOW)/fill.tcl,$(FILL_CELLS) $(TAP_CELL_NAME))
 $(BE)/6_1_fill.odb: $(BE)/6_1_fill.stamp | $(BE)/5_route.odb
 	$(call backend_stage,$(BE)/5_route.odb,$(BE_OPENROAD) $(BE_FLOW)/fill.tcl)

@@ -122,4 +122,30 @@ That register is clocked late because the tree builder put its leaf buffer (``cl
 Detailed routing
 ----------------
 
-Detailed routing started at 17:50 on the repaired database (``5_1_grt.odb``) at 11 threads, with nothing else heavy beside it.
+Detailed routing took the repaired database (``5_1_grt.odb``) at 11 threads, with nothing else heavy beside it.
+Its memory stood at 43 to 45 GB from the second pass on (the machine has 47 GB), so 11 threads is the most this design takes here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+   * - violations after it
+     - 60,873
+     - 15,435
+   * - time
+     - 52 min
+     - 83 min
+
+B4's first two passes gave 59,913 and 13,860 violations in 47 and 39 minutes at 12 threads, so D1's second pass took twice as long for about as many violations.
+The third pass was still running when this record was written, so there is no routed figure of D1 here yet.
+The flow takes the routed design to fill without the ECO stage when ``ECO_STAGE=0`` is given, so that D1 can be measured at sign-off as routed, and the ECO stage then runs on the same routed database.
+
+What comes next
+---------------
+
+- The ECO stage on D1's routed database, then fill, the final database and the whole sign-off run.
+- The leaf buffers: a buffer that drives registers alone should stand at the middle of its registers (a script change is ready, not yet run).
+- The ``wake_ready`` enables: the wire from the port costs about 130 ps before the enable logic, and the ICGx4 takes 63 ps of setup. If the ECO stage cannot close them, the output gate's enable can be made independent of ``wake_ready`` (the gate opens for either case, and a hold select on the register's input takes the port's decision), an RTL change whose reason is the path above.
+- The tree's insertion delay: the builder's two trees and its delay buffers between them (about 160 ps) keep the latest register at 632 ps against a budget of 565.8 ps.

@@ -288,3 +288,13 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not run
      - not read
      - c2_tree_on_global_route.rst
+   * - D1
+     - d06390a (RTL 0b435f0, placement of C2)
+     - detailed routing (running at the landing)
+     - -60.6 (global route)
+     - -1,501 (global route)
+     - -29.7 (global route)
+     - 0
+     - 15,435 after the second pass
+     - 49,452 with macros (global route)
+     - d1_split_gates.rst

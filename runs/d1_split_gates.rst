@@ -131,15 +131,18 @@ Its memory stood at 43 to 45 GB from the second pass on (the machine has 47 GB),
    * - pass
      - 0
      - 1
+     - 2
    * - violations after it
      - 60,873
      - 15,435
+     - 12,921
    * - time
      - 52 min
      - 83 min
+     - 47 min
 
-B4's first two passes gave 59,913 and 13,860 violations in 47 and 39 minutes at 12 threads, so D1's second pass took twice as long for about as many violations.
-The third pass was still running when this record was written, so there is no routed figure of D1 here yet.
+B4's first three passes gave 59,913, 13,860 and 11,510 violations in 47, 39 and 26 minutes at 12 threads, so D1's later passes take about twice as long for about as many violations.
+The fourth pass was still running when this record was written, so there is no routed figure of D1 here yet.
 The flow takes the routed design to fill without the ECO stage when ``ECO_STAGE=0`` is given, so that D1 can be measured at sign-off as routed, and the ECO stage then runs on the same routed database.
 
 What comes next

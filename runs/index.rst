@@ -295,6 +295,6 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - -1,501 (global route)
      - -29.7 (global route)
      - 0
-     - 15,435 after the second pass
+     - 12,921 after the third pass
      - 49,452 with macros (global route)
      - d1_split_gates.rst

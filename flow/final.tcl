@@ -1,5 +1,20 @@
 read_db $::env(INPUT_DB)
 
+# net names apart from cell names
+# Yosys cannot read a netlist in which a wire and a cell share a name, and the
+# restitch stage names each scan port buffer and its net alike
+# (scan_out_buffer_10), so those nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} { error "final: ${name}_net is taken" }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from cells"
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $::env(OUTPUT_DB)

@@ -122,8 +122,11 @@ That register is clocked late because the tree builder put its leaf buffer (``cl
 Detailed routing
 ----------------
 
-Detailed routing took the repaired database (``5_1_grt.odb``) at 11 threads, with nothing else heavy beside it.
-Its memory stood at 43 to 45 GB from the second pass on (the machine has 47 GB), so 11 threads is the most this design takes here.
+Detailed routing took the repaired database (``5_1_grt.odb``) at 11 threads, with nothing else heavy beside it, and ended clean after 13 passes in 3 h 45 min::
+
+    [INFO DRT-0267] cpu time = 37:30:15, elapsed time = 03:45:24, memory = 38079.19 (MB), peak = 46022.20 (MB)
+    route: 0 violations after detailed route
+    route: 0 antenna violations
 
 .. list-table::
    :header-rows: 1
@@ -132,23 +135,55 @@ Its memory stood at 43 to 45 GB from the second pass on (the machine has 47 GB),
      - 0
      - 1
      - 2
+     - 3
+     - 4
+     - 5
+     - 6 to 11
+     - 12
    * - violations after it
      - 60,873
      - 15,435
      - 12,921
+     - 633
+     - 92
+     - 28
+     - 21 to 1
+     - 0
    * - time
      - 52 min
      - 83 min
      - 47 min
+     - 27 min
+     - 4 min
+     - 5 min
+     - about 5 min
+     -
 
-B4's first three passes gave 59,913, 13,860 and 11,510 violations in 47, 39 and 26 minutes at 12 threads, so D1's later passes take about twice as long for about as many violations.
-The fourth pass was still running when this record was written, so there is no routed figure of D1 here yet.
-The flow takes the routed design to fill without the ECO stage when ``ECO_STAGE=0`` is given, so that D1 can be measured at sign-off as routed, and the ECO stage then runs on the same routed database.
+B4 ended after eight passes in 2 h 17 min at 12 threads, from 59,913, 13,860 and 11,510 violations after its first three.
+D1's second and third passes took about twice as long for about as many violations, and its peak was the same 46.0 GB at one thread fewer, so this design takes no more than 11 threads here.
+The routed design has 1,889,482 um of signal wire and 1,661,855 vias.
+
+D1 was taken to fill, the final database and GDS without the ECO stage (``ECO_STAGE=0``, 3bc6be3), so that it is measured at sign-off as routed.
+The first sign-off run stopped on the final netlist: Yosys could not read it, because the restitch stage names each scan port buffer and its net alike (``scan_out_buffer_10``).
+The final stage now gives such nets a suffix (6870e8f, 26 nets), and its own report on the extracted design then read::
+
+    timing: final slow setup WNS -89.1 ps TNS -17394.3 ps, hold WNS 5.1 ps TNS 0.0 ps
+    timing: final fast setup WNS 170.2 ps TNS 0.0 ps, hold WNS -38.5 ps TNS -325.0 ps
+
+B4's final report gave -232.9 ps and -84.4 ps at the same points.
+
+Routed layout
+-------------
+
+.. image:: ../doc/images/d1_routed.png
+
+Drawn by flow/layout_image.py from D1's final database, with the colours of B4's picture: logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), store banks dark blue, data macros purple and tag macros orange.
 
 What comes next
 ---------------
 
-- The ECO stage on D1's routed database, then fill, the final database and the whole sign-off run.
+- The ECO stage on D1's routed database (``5_2_drt.odb``), then fill, the final database and sign-off again.
+- The restitch should name a scan port buffer's net apart from the buffer, so that the final stage has nothing to rename.
 - The leaf buffers: a buffer that drives registers alone should stand at the middle of its registers (a script change is ready, not yet run).
 - The ``wake_ready`` enables: the wire from the port costs about 130 ps before the enable logic, and the ICGx4 takes 63 ps of setup. If the ECO stage cannot close them, the output gate's enable can be made independent of ``wake_ready`` (the gate opens for either case, and a hold select on the register's input takes the port's decision), an RTL change whose reason is the path above.
 - The tree's insertion delay: the builder's two trees and its delay buffers between them (about 160 ps) keep the latest register at 632 ps against a budget of 565.8 ps.

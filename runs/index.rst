@@ -289,12 +289,12 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not read
      - c2_tree_on_global_route.rst
    * - D1
-     - d06390a (RTL 0b435f0, placement of C2)
-     - detailed routing (running at the landing)
-     - -60.6 (global route)
-     - -1,501 (global route)
-     - -29.7 (global route)
+     - 6870e8f (RTL 0b435f0, placement of C2)
+     - final database and GDS, without the ECO stage
+     - -89.1 (final report; -60.6 at global route)
+     - -17,394
+     - -38.5 (final report)
      - 0
-     - 12,921 after the third pass
+     - 0 after detailed routing
      - 49,452 with macros (global route)
      - d1_split_gates.rst

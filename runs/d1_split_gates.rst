@@ -179,11 +179,69 @@ Routed layout
 
 Drawn by flow/layout_image.py from D1's final database, with the colours of B4's picture: logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), store banks dark blue, data macros purple and tag macros orange.
 
+Sign-off
+--------
+
+``make signoff ECO_STAGE=0`` with ``SIGNOFF_RECORD=--record`` (started at 6870e8f, which wrote runs/signoff.csv) ended the ``signoff run``::
+
+    SIGNOFF FAIL litija_isc (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ir check failed only on its pending row from B4 (``nothing fails under the pending row litija_isc:ir: remove the row``), so the row is removed.
+The drop on D1 is 15.4 mV on VDD (2.2%, at ``clkbuf_5_22_0_clk_regs``) and 10.6 mV on VSS (1.5%), against 58.7 and 63.1 mV at the tag macros on B4; these rest on the fakeram power and are estimates.
+Equivalence, the gate-level runs, drc, lvs, routing, grid, macros and the rest passed with the split gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - B4 (sign-off)
+     - D1 (sign-off, no ECO stage)
+   * - setup, func, SS
+     - -232.9 ps, 3,207 endpoints, -178.5 ns
+     - -89.1 ps, 881 endpoints, -17 ns
+   * - output setup, func, SS
+     - -117.9 ps, 201 endpoints
+     - -59.4 ps, 22 endpoints
+   * - hold, FF / TT / SS
+     - -84.4 / -66.9 / -40.6 ps
+     - -38.5 (80 endpoints) / -21.9 (5) / met
+   * - port-register skew, clk, SS
+     - 122.8 ps, 381 of 3,617 over 47.2 ps
+     - 67.8 ps, 58 of 3,616 over
+   * - clock slew at TT
+     - 102 pins over 60 ps, worst 132.0 ps
+     - 382 pins over, worst 163.2 ps
+   * - signal slew at SS
+     - 387 pins over, worst 2.458 ns
+     - 204 pins over, worst 3.189 ns
+   * - scan ports without a buffer
+     - 12
+     - 0
+   * - static IR drop, VDD / VSS
+     - 8.4% / 9.0%
+     - 2.2% / 1.5%
+   * - power (estimate)
+     - 156.0 mW
+     - 157.7 mW
+
+The sign-off lines::
+
+    fail setup/func/SS: -0.089127 ns (at least 0), u_fetch5.out_valid_reg/QN to u_fetch5.u_way1.u_macro/we_in; 881 of 44862 endpoints miss, by 17 ns in all
+    fail output_setup/func/SS: -0.059355 ns (at least 0), u_fetch3.out_data[188]_reg/QN to cluster3_rsp_line[188]; 22 of 1807 endpoints miss, by 0.3963 ns in all
+    fail hold/func/FF: -0.03848 ns (at least 0), u_crossbar.gen_station[3].data_q[175]_reg/QN to u_crossbar.gen_station[3].data_q[158]_reg/SI; 80 of 43834 endpoints miss, by 0.3255 ns in all
+    fail port_skew/func/SS/clk: 0.067809 ns (at most 0.04715), u_fetch4.g_line_select[4].fill_shown_reg/CLK at 0.5777, mean 0.5099; 58 of 3616 port registers over
+    fail slew/func/TT: 163.15 ps (at most 60), u_fetch1.g_buffer[0].data[87]_reg/CLK; 382 of 20069 pins over
+    fail slew/func/SS: 204 pins over; worst u_coalescer.bank_higher[1][1]_reg/D 3.189 ns (at most 0.32), u_coalescer.bank_higher[2][2]_reg/D 3.111 ns (at most 0.32)
+
+The clock slew misses grew from 102 to 382 pins: the split gates' branches are shallow, and some of their leaf buffers stand far from their registers, as the hold path above shows.
+The signal slew misses are long nets that the repair at global route left and that the ECO stage repairs on the extracted design; it was not run here.
+The project's own checks on D1 (scan shift, four-state, floorplan, bus plan, SLVT, clock budgets, views and the netlist latency runs) were still running when this was written.
+
 What comes next
 ---------------
 
 - The ECO stage on D1's routed database (``5_2_drt.odb``), then fill, the final database and sign-off again.
 - The restitch should name a scan port buffer's net apart from the buffer, so that the final stage has nothing to rename.
-- The leaf buffers: a buffer that drives registers alone should stand at the middle of its registers (a script change is ready, not yet run).
+- The leaf buffers: a buffer that drives registers alone should stand at the middle of its registers (a script change is written, not yet run); this is the likely cause of most of the clock slew misses and of the worst hold paths.
 - The ``wake_ready`` enables: the wire from the port costs about 130 ps before the enable logic, and the ICGx4 takes 63 ps of setup. If the ECO stage cannot close them, the output gate's enable can be made independent of ``wake_ready`` (the gate opens for either case, and a hold select on the register's input takes the port's decision), an RTL change whose reason is the path above.
 - The tree's insertion delay: the builder's two trees and its delay buffers between them (about 160 ps) keep the latest register at 632 ps against a budget of 565.8 ps.

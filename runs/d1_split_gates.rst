@@ -235,7 +235,28 @@ The sign-off lines::
 
 The clock slew misses grew from 102 to 382 pins: the split gates' branches are shallow, and some of their leaf buffers stand far from their registers, as the hold path above shows.
 The signal slew misses are long nets that the repair at global route left and that the ECO stage repairs on the extracted design; it was not run here.
-The project's own checks on D1 (scan shift, four-state, floorplan, bus plan, SLVT, clock budgets, views and the netlist latency runs) were still running when this was written.
+The project's own checks then ran on D1's final database in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on D1
+   * - scan shift (all 16 chains of the final netlist)
+     - pass; the run with chain 3 cut failed, as it must
+   * - four-state run of the final netlist
+     - pass; the run without a reset failed, as it must
+   * - floorplan
+     - pass, 47.85% of the fixed core at the floorplan; all 10 bad inputs caught
+   * - bus plan
+     - fail: one stretch of ``rd_out[138]`` from the banks runs 104.2 um, from the repeater ``wire19019`` to ``u_crossbar.gen_station[3].data_q[138]_reg``, against the plan's 100 um (4 failures, one for each bank); all 13 bad inputs caught
+   * - SLVT share
+     - pass: 3,221 of 123,230 cells (2.6%)
+   * - clock budgets (extracted, slow corner)
+     - fail: clk spread 145.5 ps against 94.3 ps and insertion 615.6 ps against 565.8 ps; port registers 499.0 to 615.6 ps, mean 540.8 ps
+   * - views, netlist latency runs
+     - still running when this was written
+
 
 What comes next
 ---------------

@@ -29,7 +29,7 @@ Closed:
 - the bus plan check passes on B4's routed design against the plan as rewritten from it (0 of 14,778 bus nets off their layers; this OpenROAD gives no net a layer range of its own);
 - the hand-off views (GDS, abstract, Liberty at the slow and fast corners, SPEF, netlist, SDC of both modes) are made by `make views` and each is read back and compared with the netlist's ports, with 13 damaged views caught (on B4's final database);
 - static IR drop at 2.2% on VDD and 1.5% on VSS on D1's routed design with the grid of 5a85ed4 (sign-off, an estimate on the fakeram power);
-- on the routed design of D1 (sign-off), as on B4's: drc, lvs, routing, grid, placement, macros, gate-level runs, equivalence, RTL match, structure, crossings, corners, parasitics, power, sdc, constrained, exceptions, mutants and goals pass; the project's own checks (scan shift, four-state, floorplan, bus plan, SLVT, clock budgets, views, netlist latency) passed on B4's routed design and were still running on D1's at this commit.
+- on the routed design of D1 (sign-off), as on B4's: drc, lvs, routing, grid, placement, macros, gate-level runs, equivalence, RTL match, structure, crossings, corners, parasitics, power, sdc, constrained, exceptions, mutants and goals pass; on D1 the scan shift, four-state, floorplan and SLVT checks pass too (2.6% SLVT), while the views and the netlist latency runs were still running at this commit.
 
 Open, each with its figure in signoff/pending:
 - setup -89.1 ps at SS (881 endpoints), outputs -59.4 ps (`cluster3_rsp_line`) and hold -38.5 ps at FF (80 endpoints) on D1's routed design, which has not yet had its ECO stage; at global route the misses left were the output gates' enables from `wake_ready` (port wire and the gate's setup time) and the `cluster3_rsp_line` outputs, and the hold misses sit behind leaf buffers that the tree builder put 40 to 54 um from their registers;
@@ -37,7 +37,8 @@ Open, each with its figure in signoff/pending:
 - electrical on D1: 204 pins over the slew limit at SS (worst 3.19 ns), long nets that the ECO stage's repair is meant to buffer; every scan port now meets a buffer;
 - the post-route ECO stage (5_3_eco) has not yet been run to its end on any design (its repairs on B4 are in run E1);
 - the latency run on B4's routed netlist misses at 0.943 ns because fills settle after the end of the output budget, and passes at 1.1 ns (run N2); D1's netlist has not been run yet at the time of this commit;
-- the clock tree is over its own budgets (spread 134.6 ps and insertion 631.7 ps on D1's global route, against 94.3 and 565.8 ps);
+- the clock tree is over its own budgets: spread 145.5 ps and insertion 615.6 ps on D1's extracted design (clock report), against 94.3 and 565.8 ps;
+- the bus plan check fails on D1's routed design on one stretch of the bank read bus (`rd_out[138]`, 104.2 um against the plan's 100 um), which the check passed on B4;
 - the cell count: the specification plans about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size), against the requirements' 49,000.
 
 ## Targets
@@ -53,9 +54,9 @@ Open, each with its figure in signoff/pending:
 | wait of a miss behind its own cluster | at most 7 earlier misses (interface) | fairness run: longest wait 54 cycles (469 before 0b435f0) | bench `test=fairness,miss_order`, 0b435f0 |
 | outline | die area at most 97,486 um2 (locked), 3:1 at 48% | die 536.49 x 181.71 um (97,486 um2), core 3.0000:1, 48.11% at the floorplan | C2, floorplan stage (outline of 1910c0e) |
 | cells | about 49,000 (requirements); about 99,000 synthesised and 125,000 placed (specification, section Size, corrected from run S2) | 98,649 synthesised; 123,230 standard cells in D1's final netlist (taps and fill left out) | D1, sign-off and final netlist |
-| SLVT share | 32% at most | 1.2% (1,489 of 122,355 cells) on B4; D1's SLVT check had not ended at this commit | B4, SLVT check |
+| SLVT share | 32% at most | 2.6% (3,221 of 123,230 cells) | D1, SLVT check |
 | signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 2,795 reserved M7 tracks blocked, 0 of 1,265 M7 signal wire positions on them; the router put no wire on M8 or M9 | B4, floorplan check and router |
-| clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 134.6 ps, latest register 631.7 ps on D1's global route (slow corner, not extracted); port registers up to 67.8 ps from their mean, 382 clock pins over 60 ps slew at TT | D1, global route; D1, sign-off |
+| clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 145.5 ps, insertion 615.6 ps at the slow corner, extracted; port registers up to 67.8 ps from their mean, 382 clock pins over 60 ps slew at TT | D1, clock report; D1, sign-off |
 | static IR drop | 3% per rail | 2.2% VDD (15.4 mV), 1.5% VSS (10.6 mV), on the fakeram power (estimate) | D1, sign-off |
 | power | | 157.7 mW on the bench workload (estimate) | D1, sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack, clocks and electrical open; ir failed only on its stale pending row (the drop passed, and the row is now removed). CI on a clean clone of b813017 with an empty HOME: 9 passed, 0 failed (about 22 minutes) | D1, sign-off; CI |

@@ -162,10 +162,33 @@ $(BE)/5_2_drt.odb: $(BE)/5_2_drt.stamp | $(DRT_INPUT)
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_REPAIR_ITERATIONS := 1000
-$(BE)/5_3_eco.stamp: $(BE)/5_2_drt.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/eco.tcl $(BE_FLOW)/eco_extract.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(DRT_END_ITERATION) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(MAX_BUFFER_PERCENT) $(DETAIL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REPAIR_ITERATIONS))
-$(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_2_drt.odb
-	$(call backend_stage,$(BE)/5_2_drt.odb,DRC_REPORT=$(BE)/5_3_eco_violations.rpt FAILED_DB=$(BE)/5_3_eco-failed.odb $(BE_OPENROAD) $(BE_FLOW)/eco.tcl)
+# clock leaves of the routed tree (flow/eco_clock.tcl)
+# The step is off: with it, the resizer's first incremental global route in
+# run E3 (try 4) was still maze-routing the touched tree nets after 10
+# minutes and was stopped. A trial that took the tree's non-default
+# rules off first routed them in 4 s; see runs/e2_e3_post_route_eco.rst.
+export ECO_CLOCK ?= 0
+export ECO_LEAF_DISTANCE := 15
+export ECO_LEAF_SPAN := 40
+export ECO_LEAF_STRONG := BUFx24_ASAP7_75t_L
+export ECO_SKEW_MARGIN := 35
+# the bus plan's stretch of 100 um, less a margin for legalisation
+export ECO_MAX_STRETCH := 95
+export ECO_STRETCH_BUFFER := BUFx6f_ASAP7_75t_R
+$(BE)/5_3_eco_repair.stamp: $(BE)/5_2_drt.stamp FORCE
+	$(call stamp,$< $(BE_FLOW)/eco.tcl $(BE_FLOW)/eco_report.tcl $(BE_FLOW)/eco_extract.tcl $(BE_FLOW)/eco_clock.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(MAX_BUFFER_PERCENT) $(DETAIL_MAX_DISPLACEMENT) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REPAIR_ITERATIONS) $(ECO_MAX_STRETCH) $(ECO_STRETCH_BUFFER) $(ECO_CLOCK) $(ECO_LEAF_DISTANCE) $(ECO_LEAF_SPAN) $(ECO_LEAF_STRONG) $(ECO_SKEW_MARGIN))
+$(BE)/5_3_eco_repair.odb: $(BE)/5_3_eco_repair.stamp | $(BE)/5_2_drt.odb
+	$(call backend_stage,$(BE)/5_2_drt.odb,$(BE_OPENROAD) $(BE_FLOW)/eco.tcl)
+
+# The ECO's detailed routing runs at a thread count of its own, pinned so
+# that it repeats exactly: with 11 threads, the first routing stage of run
+# D1 peaked at 46.0 GB of the machine's 47.
+export ECO_ROUTE_THREADS := 8
+$(BE)/5_3_eco.stamp: $(BE)/5_3_eco_repair.stamp FORCE
+	$(call stamp,$< $(BE_FLOW)/eco_route.tcl $(BE_FLOW)/eco_report.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(DRT_END_ITERATION) $(ECO_ROUTE_THREADS))
+$(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_3_eco_repair.odb
+	$(call backend_stage,$(BE)/5_3_eco_repair.odb,DRC_REPORT=$(BE)/5_3_eco_violations.rpt FAILED_DB=$(BE)/5_3_eco-failed.odb \
+	  $(OPENROAD) -threads $(ECO_ROUTE_THREADS) -no_init -exit $(BE_FLOW)/eco_route.tcl)
 
 # ECO_STAGE=0 takes the routed design to fill without the ECO stage, so that
 # a pass can be measured at sign-off as routed. The copy is made every time,

@@ -4,21 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 set block [ord::get_db_block]
 set build [file dirname $::env(OUTPUT_DB)]
 
-proc report_eco {step} {
-  foreach corner {slow fast} {
-    puts [format "eco: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $step $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-  # sta::max_fanout_violation_count crashes this OpenROAD, so fanout is not counted here.
-  puts [format "eco: %s %d setup and %d hold endpoints fail, %d slew and %d capacitance violations" $step \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-proc elapsed {start} {
-  return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-}
+source $::env(FLOW_DIR)/eco_report.tcl
 
 # timing on the routed wires
 # The extractor rewrites the routed wires in place (on B4's database they fell
@@ -55,6 +41,28 @@ foreach net [$block getNets] {
   dict set signatures [$net getName] [net_signature $net]
 }
 
+# global route of the changed nets
+# The incremental route is started before any edit, so that the router
+# follows every net that the clock step or the repairs change.
+# The resizer routes each net that it changes with the global router, which
+# must hold the routed design first: have_routes loads the guides that
+# detailed routing followed, and the incremental start builds the grid. The
+# end of the incremental route writes back the guides of every net from what
+# the router holds, so they are loaded here.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+if {![grt::have_routes]} { error "eco: the database holds no global route guides" }
+global_route -start_incremental
+est::set_parasitics_src detailed_routing
+
+# clock leaves
+set eco_clock_moved {}
+if {$::env(ECO_CLOCK)} {
+  source $::env(FLOW_DIR)/eco_clock.tcl
+} else {
+  puts "eco: clock leaves left as routed (ECO_CLOCK is 0)"
+}
+
 # The resizer will not buffer a net that ends on a kept cell, so the clock
 # gates are released for their enable nets, as at global route. Their sizes
 # stay as built, and the tree buffers stay kept.
@@ -67,23 +75,70 @@ foreach inst [$block getInsts] {
 }
 set_dont_use [get_lib_cells ICG*]
 
-# global route of the changed nets
-# The resizer routes each net that it changes with the global router, which
-# must hold the routed design first: have_routes loads the guides that
-# detailed routing followed, and the incremental start builds the grid. The
-# end of the incremental route writes back the guides of every net from what
-# the router holds, so they are loaded here.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
-if {![grt::have_routes]} { error "eco: the database holds no global route guides" }
-global_route -start_incremental
-est::set_parasitics_src detailed_routing
-
 # slew, capacitance and fanout
 set start [clock seconds]
+# No wire length limit is given here: with placement's limit of 80 um, run
+# E3 (try 2) was still in this repair after 20 minutes (the same repair
+# without it took 1.5 minutes in run E2), and it was stopped.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 report_eco design_repair
 puts "eco: design repair took [elapsed $start]"
+
+# long stretches
+# The bus plan holds every stretch of its buses, from a driver's pin to a
+# load's pin, to 100 um (Bus plan, check limits), and in run D1 four bank
+# read nets had grown to 104.2 um by the routed design. A net whose driver
+# lies more than ECO_MAX_STRETCH um from some of its loads gets a buffer
+# halfway to those loads, which then drives them. Nets that end on a clock
+# pin or a clock gate are left as they are.
+set start [clock seconds]
+set stretch_limit [expr {$::env(ECO_MAX_STRETCH) * [$block getDbUnitsPerMicron]}]
+set stretched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact {POWER GROUND CLOCK} [$net getSigType]] >= 0} continue
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$found} continue
+  set far_x 0
+  set far_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    # Clock nets are the tree's, and the copies of a split clock gate share
+    # one enable by design: a buffer on such an enable net (run E3, try 6)
+    # cost the wake_ready enables 20 ps of setup.
+    if {[lsearch -exact {CLK clk} [[$iterm getMTerm] getName]] >= 0 ||
+        [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set far {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $stretch_limit} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} { error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+      lappend far $pin
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if {![llength $far]} continue
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($driver_x + double($far_x) / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + double($far_y) / [llength $far]) / 2.0 / $dbu}]
+  # Without names of its own, insert_buffer crashed here (signal 11 in
+  # dbBlock::makeNewInstName, run E3, try 5).
+  incr stretched
+  insert_buffer -buffer_cell $::env(ECO_STRETCH_BUFFER) -net [$net getName] -load_pins $far -location [list $x $y] \
+    -buffer_name eco_stretch_$stretched -net_name eco_stretch_net_$stretched
+}
+puts "eco: $stretched nets over $::env(ECO_MAX_STRETCH) um from driver to load given a buffer halfway"
+report_eco stretch_repair
+puts "eco: stretch repair took [elapsed $start]"
 
 # setup at the slow corner
 set start [clock seconds]
@@ -113,13 +168,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength [$block getInsts]] cells against $cells_before, $added added, $resized resized, [expr {$cells_before + $added - [llength [$block getInsts]]}] removed"
 
-# legalise the new and resized cells only
+# legalise the new, resized and moved cells only
 # Every other cell is made firm for the legaliser, so that macros, taps, tree
 # buffers and routed logic keep their places and their wires stay valid.
+set moved_cells [dict create]
+foreach inst $eco_clock_moved { dict set moved_cells [$inst getName] 1 }
 set firm {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $moved_cells $name]} continue
   if {![dict exists $masters_before $name]} continue
   if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus FIRM
@@ -128,6 +186,22 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 global_route -end_incremental
 foreach inst $firm { $inst setPlacementStatus PLACED }
+
+# tree buffers that the clock step left driving nothing
+set idle_removed 0
+if {[info exists eco_idle]} {
+  foreach name $eco_idle {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr idle_removed
+  }
+}
+puts "eco: $idle_removed idle tree buffers removed"
 check_placement -verbose
 
 # rip up every net whose pins changed
@@ -153,43 +227,17 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets changed, $ripped of them still wired and ripped up here, $unrouted nets left to route"
 
-# The repaired database is kept, so that routing can be run again on it alone.
-write_db $build/5_3_eco_placed.odb
-
-# route the changed nets
-# The router keeps every net that has wires, but it still redoes pin access
-# and works over every tile of the die in its first passes, so this costs
-# about as much as the routing stage (run E1: the first tenth of the first
-# pass took 9 min and 27 GB at 4 threads). It is left out when the repairs
-# changed no net.
-if {$unrouted} {
-  set start [clock seconds]
-  detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  puts "eco: detailed route took [elapsed $start]"
-  set channel [open $::env(DRC_REPORT)]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  puts "eco: $violations violations after detailed route"
-  if {![design_is_routed -verbose]} { error "eco: nets are left without a route" }
-  if {$violations} {
-    write_db $::env(FAILED_DB)
-    error "eco: detailed route left $violations violations"
-  }
-} else {
-  puts "eco: no net changed, so the wires are those of the input and detailed route was not run"
-}
-set antennas [check_antennas -report_file [file rootname $::env(DRC_REPORT)]_antennas.rpt]
-puts "eco: $antennas antenna violations"
-if {$antennas} { error "eco: $antennas nets break an antenna rule" }
-
-# Extraction rewrites the wires in place, so the database is written first.
+# The routing runs in a session of its own (flow/eco_route.tcl). In run E2
+# the detailed router, started in this session on top of the repairs'
+# parasitics, timer and global route, was killed for want of memory at
+# 49 GB in its first pass at 11 threads.
 write_db $::env(OUTPUT_DB)
 
-# timing on the routed repair
+# the repairs on global-route parasitics
+# Every net is timed on its global route here, the routed ones too, so these
+# figures judge the repairs before detailed routing, not the routed design.
 set start [clock seconds]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/5_3_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/5_3_eco.spef }
-report_eco routed_repair
-puts "eco: extraction took [elapsed $start]"
-report_design_area
+estimate_parasitics -global_routing
+if {$::env(ECO_CLOCK)} { eco_clock_summary global_route }
+report_eco global_route
+puts "eco: timing on the global route took [elapsed $start]"

@@ -298,3 +298,33 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - 0 after detailed routing
      - 49,452 with macros (global route)
      - d1_split_gates.rst
+   * - T1
+     - 06c3c6d (trees on C2's placement)
+     - tree stage only, six variants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not reported
+     - e2_e3_post_route_eco.rst
+   * - E2
+     - 06c3c6d (D1's routed design)
+     - ECO repairs; detailed route killed for memory
+     - -40.5 (after repair, extracted and estimated)
+     - -203
+     - 5.0 (after repair)
+     - not reported
+     - not reached
+     - not reported
+     - e2_e3_post_route_eco.rst
+   * - E3
+     - this commit (D1's routed design)
+     - ECO repairs; detailed route running
+     - -60.0 (after repair); -46.5 on global route
+     - -605
+     - 5.0 (after repair)
+     - not reported
+     - running
+     - not reported
+     - e2_e3_post_route_eco.rst

@@ -1,0 +1,221 @@
+E2 and E3: the ECO stage on D1's routed design
+==============================================
+
+Runs E2 and E3 take the routed database of pass D1 (``5_2_drt.odb``: RTL of 0b435f0, C2's placement, flow of 6870e8f, routed clean in 13 passes) through the post-route ECO stage, which had not yet run to its end on any design.
+The back end below the ECO stage is D1's, unchanged; every make ran with D1's placement stamp, so that no earlier stage was built again.
+
+E2: the ECO stage as at 06c3c6d
+-------------------------------
+
+E2 ran ``flow/eco.tcl`` of 06c3c6d at 11 threads: extraction in a session of its own, repairs on the extracted wires, then detailed routing of the changed nets in the same session.
+Its repairs, from the stage's own lines (slow corner for setup; the SPEF of the routed input for every net that the repairs left alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D1 routed (extracted)
+     - after ``repair_design``
+     - after setup repair
+     - after hold repair
+   * - setup WNS at SS (ps)
+     - -89.1
+     - -89.1
+     - -40.5
+     - -40.5
+   * - setup TNS at SS (ns)
+     - -17.4
+     - -12.6
+     - -0.20
+     - -0.20
+   * - hold WNS at SS / FF (ps)
+     - -52.5 / -49.5
+     - -52.5 / -49.5
+     - -52.5 / -49.5
+     - 11.9 / 5.0
+   * - failing setup / hold endpoints
+     - 901 / 86
+     - 781 / 87
+     - 13 / 87
+     - 13 / 0
+   * - slew violations
+     - 204
+     - 26
+     - 26
+     - 26
+
+The repairs added 553 cells, resized 330 and removed 25, and changed 2,030 nets (2,042 left to route).
+The worst endpoint left after setup repair was the enable of ``u_fetch1.u_gate_skid.u_icg_part5`` (-40.5 ps); that gate is clocked at about 346 ps, its registers at 470 to 517 ps, so its enable's setup is judged against an early clock.
+
+The detailed router then started in the same session, on top of the repairs' timer, parasitics and global route, and the kernel killed it for want of memory (49.0 GB resident) ten minutes into its first pass.
+E2 has no routed result.
+
+What changed for E3
+-------------------
+
+- The ECO stage is two make stages: ``5_3_eco_repair`` (``flow/eco.tcl``: extraction, repairs, legalisation, incremental global route, rip-up of the changed nets, and the repairs timed again on global-route parasitics) and ``5_3_eco`` (``flow/eco_route.tcl``: detailed routing in a fresh session, the router's violations, antennas and timing on the extracted result).
+  The route runs at ``ECO_ROUTE_THREADS`` = 8, pinned, since D1's first routing stage peaked at 46.0 GB of 47 at 11 threads.
+- A stretch step after ``repair_design``: a net whose driver's pin lies more than 95 um (``ECO_MAX_STRETCH``) from some of its loads gets a buffer halfway to those loads, for the bus plan's 100 um stretch (D1: four bank read nets at 104.2 um).
+  Nets that end on a clock pin or a clock gate are left alone.
+- A clock step (``flow/eco_clock.tcl``) is written and is off by default (``ECO_CLOCK`` = 0), for the reasons in the tries below.
+
+The tries of E3
+---------------
+
+Each try ran ``make 5_3_eco_repair.odb`` at 11 threads from D1's ``5_2_drt.odb``; the extraction of the input took 2.5 to 5.3 minutes each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - what ran
+     - what happened
+   * - 1
+     - clock step, ``repair_design -max_wire_length 80``
+     - the clock step took every buffer whose loads were registers for a tree leaf, data buffers too, and moved 2,098 of them; the stage then stopped, because the new tree nets had no guides (``grt::have_routes``). Fixed: a leaf's loads must be clock pins, and the incremental route starts before any edit.
+   * - 2
+     - as 1, fixed
+     - 157 leaf buffers moved and 29 made BUFx24; 17 early gated branches and 7 early leaves delayed by a tree buffer, 119 late leaves tapped a level higher. ``repair_design`` was still in its first iteration after 20 minutes (1.5 minutes in E2), and the run was stopped.
+   * - 3
+     - as 2, without the wire length limit, with the stretch step
+     - signal 11 in ``GlobalRouter::updateDirtyRoutes`` at the first repair: the clock step had removed the tree buffers that it left idle while the incremental route was open. They are now removed after the route ends.
+   * - 4
+     - as 3, fixed
+     - ``repair_design`` was still in its first iteration after 10 minutes; a stack taken with gdb showed it in FastRoute's maze routing (``mazeRouteMSMD``) under ``updateDirtyRoutes``, routing the touched tree nets. Stopped.
+   * - 5
+     - ``ECO_CLOCK`` = 0
+     - signal 11 in ``dbBlock::makeNewInstName`` at the stretch step's first ``insert_buffer``, which had been given no cell or net name. Names are now given.
+   * - 6
+     - as 5, fixed
+     - 103 nets got a stretch buffer. After setup repair, -60.0 ps (36 endpoints) against E2's -40.5 ps, worst at ``u_fetch4.u_gate_out.u_icg_part4/ENA``: the step had buffered the enable nets that the copies of a split gate share. Stopped in hold repair; nets that end on a clock gate are now left alone.
+   * - 7
+     - as 6, fixed
+     - started, and stopped by a read error (``invalid command name "clockonds"``): a comment of ``flow/eco.tcl`` was edited while the session was reading the script. Nothing in the flow changed from it.
+   * - 8
+     - as 7
+     - E3 as recorded below.
+
+A trial of the clock step alone ran by hand on the same input (``5_2_drt.odb`` with E3's extracted SPEF, 4 threads, a script outside the repository that sources ``flow/eco_clock.tcl``), with the non-default rule taken off all 802 tree nets before the incremental route started.
+The incremental global route of the touched nets then took 4 s.
+Timed on global-route parasitics for every net, the registers of clk arrived at 512.2 to 640.2 ps (mean 561.6 ps), against 470.1 to 615.6 ps (mean 543.6 ps) on the extracted routed design; the two estimates differ (D1's record puts the global-route estimate about 30 ps late on the whole), so the trial shows the spread falling from 145.5 to about 128 ps, not the insertion.
+The clock step stays off until it has run through detailed routing with the rules handled; taking the rules off every tree net is not a step the flow takes without that run.
+
+E3
+--
+
+E3's repairs, from the stage's own lines (slow corner for setup; the SPEF of the routed input for every net that the repairs left alone, the global router's estimate for the changed ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D1 routed (extracted)
+     - after ``repair_design``
+     - after the stretch step
+     - after setup repair
+     - after hold repair
+     - every net on its global route
+   * - setup WNS at SS (ps)
+     - -89.1
+     - -89.1
+     - -89.1
+     - -60.0
+     - -60.0
+     - -46.5
+   * - setup TNS at SS (ns)
+     - -17.4
+     - -12.6
+     - -13.7
+     - -0.61
+     - -0.61
+     - -0.86
+   * - hold WNS at SS / FF (ps)
+     - -52.5 / -49.5
+     - -52.5 / -49.5
+     - 7.4 / -38.5
+     - 7.4 / -38.5
+     - 11.9 / 5.0
+     - 10.0 / -15.9
+   * - failing setup / hold endpoints
+     - 901 / 86
+     - 781 / 87
+     - 822 / 84
+     - 26 / 84
+     - 26 / 0
+     - 69 / 17
+   * - slew violations
+     - 204
+     - 26
+     - 26
+     - 26
+     - 26
+     - 26
+
+The stretch step buffered 69 nets.
+The repairs added 619 cells, resized 425 and removed 26, and 2,369 nets were left to route.
+The worst endpoint after setup repair is the enable of ``u_fetch4.u_gate_out.u_icg_part4`` (-60.0 ps), of the ``wake_ready`` class; E2, without the stretch step, ended at -40.5 ps, so the step costs that class about 20 ps, most likely through a buffer on a long net ahead of the enable logic, which does not end on the gate itself.
+The class needs the RTL change that D1's record names in any case.
+
+The last column times every net on its global route, the routed ones too, so it is a second estimate and not the routed result.
+
+E3's detailed routing (8 threads, in a session of its own) was in its first pass at this commit, at 42.4 GB: the first pass works over every tile of the die, as in run E1.
+
+Tree experiments (T1)
+---------------------
+
+The remaining clock classes (spread, insertion, port-register skew) come from the tree as built.
+T1 ran the tree stage alone (a copy of ``flow/cts.tcl`` outside the repository, with extra builder options) on C2's placement at 4 threads, and timed clk with the clock report at the placement estimate, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - spread (ps)
+   * - x0: D1's tree as built (48 registers a gate copy, the builder's default buffer distance)
+     - 385.8
+     - 521.7
+     - 608.7
+     - 222.8
+   * - x1: as x0, the gated nets left without a tree (each copy drives its 43 or 44 registers)
+     - 408.4
+     - 522.1
+     - 593.5
+     - 185.1
+   * - x2: copies of 16 registers (1,032 gated nets), no tree below them
+     - 409.2
+     - 527.3
+     - 606.3
+     - 197.1
+   * - x3: as x2, ``-distance_between_buffers 100``
+     - 339.2
+     - 508.2
+     - 570.8
+     - 231.7
+   * - x4: as x3, ``-delay_buffer_derate 0``
+     - 339.2
+     - 508.2
+     - 570.8
+     - 231.7
+   * - x5: as x2, ``-distance_between_buffers 60 -delay_buffer_derate 0``
+     - 383.9
+     - 484.7
+     - 563.1
+     - 179.2
+
+The paths behind these figures:
+
+- In D1's tree the latest register sits behind 17 cells. The ungated registers' tree (``clk_regs``, 4,018 registers) starts with five delay buffers from the port buffer to the core's middle (145 ps), which the builder adds to meet the gates' tree, then runs ten levels, with a repeater on most branches and a 120 um wire from a BUFx16f to a leaf at the west end.
+- The gates' tree (369 gates in D1) runs nine levels to a gate, three of them delay buffers, then the gate and two levels below it.
+- A BUFx12 stage costs 25 to 35 ps at the slow corner, and a 100 um branch 66 to 94 ps.
+- An ICGx4 that drives 44 registers itself takes 88 ps (x1), so a gate drives its registers directly only at about 16 (x2).
+- ``-delay_buffer_derate 0`` changed nothing here (x4 equals x3).
+
+The next tree is therefore: gate copies of about 16 registers that drive them directly, a repeater distance of about 60 um, and fewer delay buffers at the ungated tree's root; it is to be judged after the balance stage on a global route, which T1 did not reach.
+
+Open after E3
+-------------
+
+Recorded when E3's routing and sign-off have finished.

@@ -184,10 +184,12 @@ $(BE)/5_3_eco_repair.odb: $(BE)/5_3_eco_repair.stamp | $(BE)/5_2_drt.odb
 # that it repeats exactly: with 11 threads, the first routing stage of run
 # D1 peaked at 46.0 GB of the machine's 47.
 export ECO_ROUTE_THREADS := 8
+export ECO_ROUTE_RETRIES := 3
 $(BE)/5_3_eco.stamp: $(BE)/5_3_eco_repair.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/eco_route.tcl $(BE_FLOW)/eco_report.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(DRT_END_ITERATION) $(ECO_ROUTE_THREADS))
+	$(call stamp,$< $(BE_FLOW)/eco_route.tcl $(BE_FLOW)/eco_report.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(DRT_END_ITERATION) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_RETRIES))
 $(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_3_eco_repair.odb
 	$(call backend_stage,$(BE)/5_3_eco_repair.odb,DRC_REPORT=$(BE)/5_3_eco_violations.rpt FAILED_DB=$(BE)/5_3_eco-failed.odb \
+	  ECO_ROUTE_LOG=$(BE)/logs/5_3_eco.log \
 	  $(OPENROAD) -threads $(ECO_ROUTE_THREADS) -no_init -exit $(BE_FLOW)/eco_route.tcl)
 
 # ECO_STAGE=0 takes the routed design to fill without the ECO stage, so that

@@ -20,10 +20,43 @@ puts "eco: $unrouted nets to route"
 # pass took 9 min and 27 GB at 4 threads). It is left out when the repairs
 # changed no net.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the repairs did not touch: run E3 stopped so in its third pass, after
+# two hours, on u_fetch6.skid_line[244]_reg/SI, whose net kept its wires. As
+# the kit's notes advise, the wires of the net named are then destroyed and
+# the route is run again, at most ECO_ROUTE_RETRIES times. The pin is read
+# from this stage's own log (ECO_ROUTE_LOG), which the router writes to.
+proc access_failure {} {
+  flush stdout
+  if {![file exists $::env(ECO_ROUTE_LOG)]} { error "eco: no log $::env(ECO_ROUTE_LOG) to read the router's error from" }
+  set channel [open $::env(ECO_ROUTE_LOG)]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} { return "" }
+  return [lindex $pins end]
+}
 if {$unrouted} {
   set start [clock seconds]
-  detailed_route -output_drc $::env(DRC_REPORT) -drc_report_iter_step 1 -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  puts "eco: detailed route took [elapsed $start]"
+  set retries 0
+  set ripped_for_access {}
+  while {[catch {detailed_route -output_drc $::env(DRC_REPORT) -drc_report_iter_step 1 \
+      -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]} {
+    set pin [access_failure]
+    if {$pin eq "" || [lsearch -exact $ripped_for_access $pin] >= 0 || $retries >= $::env(ECO_ROUTE_RETRIES)} {
+      error "eco: detailed route stopped: $message"
+    }
+    lappend ripped_for_access $pin
+    incr retries
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: the router names $pin, which is not in the design" }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: the router found no access point on $pin; the wires of [$net getName] destroyed, route $retries run again"
+  }
+  puts "eco: detailed route took [elapsed $start], $retries runs again for pins without access"
   set channel [open $::env(DRC_REPORT)]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel

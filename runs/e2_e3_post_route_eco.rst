@@ -158,7 +158,33 @@ The class needs the RTL change that D1's record names in any case.
 
 The last column times every net on its global route, the routed ones too, so it is a second estimate and not the routed result.
 
-E3's detailed routing (8 threads, in a session of its own) was in its first pass at this commit, at 42.4 GB: the first pass works over every tile of the die, as in run E1.
+E3's detailed routing (``flow/eco_route.tcl`` of 36f9a14, 8 threads, a session of its own, 2,388 nets to route) did not finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+     - peak memory
+   * - 1 (every tile of the die, as in run E1)
+     - 50 min
+     - 17,324
+     - 44.5 GB
+   * - 2
+     - 59 min
+     - 4,544
+     - 44.8 GB
+   * - 3
+     - stopped 7.5 min in, at about a fifth of the pass
+     - 4,477 when it stopped
+     - 42.4 GB
+
+The router stopped with ``[ERROR DRT-1231] Pin u_fetch6.skid_line\[244\]_reg/SI does not have access point``, two hours after it started, and the stage failed without a routed database.
+That pin's net (``_011043_``, from ``u_fetch6.skid_line[240]_reg``) was not touched by the repairs and kept its wires, and no cell that the ECO added, resized or moved lies within 3 um or a row of the flop (a comparison of ``5_2_drt.odb`` with ``5_3_eco_repair.odb`` by a script outside the repository: 1,044 such cells in all).
+The kit's notes for ASAP7 describe the same stop on untouched nets and its remedy: destroy the wires of the nets named and route again.
+``flow/eco_route.tcl`` now does that after this run: on a router error it reads the last DRT-1231 pin from the stage's own log, destroys the wires of that pin's net and routes again, at most three times (``ECO_ROUTE_RETRIES``), and it stops with the router's error when the log names no such pin or names one already handled.
+The parser was run on E3's log (it finds ``u_fetch6.skid_line\[244\]_reg/SI``) and on a log without the error (it finds none); the retry itself has not run, and each retry starts the route again from its first pass.
 
 Tree experiments (T1)
 ---------------------
@@ -218,4 +244,9 @@ The next tree is therefore: gate copies of about 16 registers that drive them di
 Open after E3
 -------------
 
-Recorded when E3's routing and sign-off have finished.
+- No ECO result is routed, so D1's sign-off (without the ECO stage) stays the latest, and every class that it leaves open stays open.
+- The ECO stage's route: E3 again with the retry, about two and a half hours at 8 threads if no retry is needed; a route whose first pass does not work over the whole die would make the stage affordable, and none has been found in this OpenROAD.
+- The stretch step costs the ``wake_ready`` enables about 20 ps; it should take only the planned buses' nets, or the enables need the RTL change named in D1's record first.
+- The clock step: run through detailed routing with the tree's rules handled.
+- The tree for the next pass (T1): gate copies of about 16 registers driving them directly, a repeater distance of about 60 um, and fewer delay buffers at the ungated tree's root, judged after the balance stage at global route.
+- The restitch should name a scan port buffer's net apart from the buffer: with the two alike, the ECO's SPEF reader could not place the buffer's nets (STA-1652 on ``scan_in_buffer_7``), so those 16 nets were timed without their wires in the ECO.

@@ -319,12 +319,12 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not reported
      - e2_e3_post_route_eco.rst
    * - E3
-     - this commit (D1's routed design)
-     - ECO repairs; detailed route running
+     - 36f9a14 (D1's routed design)
+     - ECO repairs; detailed route stopped in its third pass (DRT-1231)
      - -60.0 (after repair); -46.5 on global route
      - -605
      - 5.0 (after repair)
      - not reported
-     - running
+     - 4,544 after the second pass
      - not reported
      - e2_e3_post_route_eco.rst

@@ -241,6 +241,12 @@ The paths behind these figures:
 
 The next tree is therefore: gate copies of about 16 registers that drive them directly, a repeater distance of about 60 um, and fewer delay buffers at the ungated tree's root; it is to be judged after the balance stage on a global route, which T1 did not reach.
 
+E3b
+---
+
+E3b routes E3's repaired database (``5_3_eco_repair.odb``, unchanged, since its stamp did not change) with the route stage of d3d3fd9, at 8 threads from 04:29.
+It was running when this was written, and has no figures here.
+
 Open after E3
 -------------
 

@@ -328,3 +328,13 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - 4,544 after the second pass
      - not reported
      - e2_e3_post_route_eco.rst
+   * - E3b
+     - d3d3fd9 (E3's repaired database)
+     - ECO route with the retry; running at this commit
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not reported
+     - running
+     - not reported
+     - e2_e3_post_route_eco.rst

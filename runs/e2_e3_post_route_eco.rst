@@ -244,8 +244,9 @@ The next tree is therefore: gate copies of about 16 registers that drive them di
 E3b
 ---
 
-E3b routes E3's repaired database (``5_3_eco_repair.odb``, unchanged, since its stamp did not change) with the route stage of d3d3fd9, at 8 threads from 04:29.
-It was running when this was written, and has no figures here.
+E3b routed E3's repaired database (``5_3_eco_repair.odb``, unchanged, since its stamp did not change) with the route stage of d3d3fd9, at 8 threads.
+Its first pass repeated E3's count for count (10,084 violations at half of the pass, 10,935 at 60%, as in E3), so the router at a pinned thread count repeats exactly, and it would have met the same DRT-1231 in its third pass about two hours in; the retry's second route could not have ended within the session.
+E3b was stopped by hand at 80% of its first pass, and has no result.
 
 Open after E3
 -------------

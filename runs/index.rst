@@ -330,11 +330,11 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - e2_e3_post_route_eco.rst
    * - E3b
      - d3d3fd9 (E3's repaired database)
-     - ECO route with the retry; running at this commit
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - ECO route with the retry; stopped by hand in its first pass, which repeated E3's
+     - not measured
+     - not measured
+     - not measured
      - not reported
-     - running
+     - 14,884 at 80% of the first pass, as in E3
      - not reported
      - e2_e3_post_route_eco.rst

@@ -248,6 +248,45 @@ E3b routed E3's repaired database (``5_3_eco_repair.odb``, unchanged, since its 
 Its first pass repeated E3's count for count (10,084 violations at half of the pass, 10,935 at 60%, as in E3), so the router at a pinned thread count repeats exactly, and it would have met the same DRT-1231 in its third pass about two hours in; the retry's second route could not have ended within the session.
 E3b was stopped by hand at 80% of its first pass, and has no result.
 
+Tree trial T2, through the balance
+----------------------------------
+
+T2 ran the whole tree stage (tree, restitch, repair, balance on a global route) on C2's placement at 8 threads, in a build folder of its own, with two changes to ``flow/cts.tcl`` and ``flow/backend.mk`` that are not on main: gate copies of 16 registers (``MAX_GATE_SINKS``) whose gated nets get no tree of their own (``set_cts_config -skip_nets``), and ``-distance_between_buffers 60``.
+D1's figures are from its own stages of the same flow, with copies of 48 registers and the builder's distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D1
+     - T2
+   * - gate copies
+     - 269 (from 49 gates), 370 branches
+     - 928 (from 104 gates), 1,019 branches
+   * - setup after the repair at placement parasitics (WNS, TNS)
+     - -73.4 ps, -9.5 ns
+     - -86.9 ps, -1.5 ns
+   * - branch means as built, on the balance's global route
+     - 497.3 to 708.0 ps, median 573.4 ps
+     - 461.3 to 614.9 ps, median 528.6 ps
+   * - branch means after late gates were tapped higher
+     - 497.5 to 627.8 ps, median 563.2 ps (51 gates)
+     - 472.7 to 636.6 ps, median 537.4 ps (83 gates)
+   * - branches still late at the balance's end
+     - 107 (117 buffers added)
+     - 348 (338 buffers added)
+   * - clk registers after the balance, placement estimate (clock report)
+     - 470.4 to 578.0 ps, mean 524.5 ps, spread 107.6 ps
+     - 429.5 to 557.8 ps, mean 490.9 ps, spread 128.4 ps
+   * - port registers, same
+     - 484.5 to 570.1 ps, 45.9 ps from their mean at most
+     - 429.5 to 557.8 ps, 70.0 ps from their mean at most
+
+T2's tree comes 20 ps earlier at its latest register and 34 ps earlier on the mean, and meets the insertion budget at the placement estimate, but its spread is 21 ps wider.
+The balance stage was written for a few hundred branches of two levels.
+With a thousand shallow ones, moving a late gate higher leaves it later than before (the latest branch mean rose from 614.9 to 636.6 ps), and a third of the branches stay late.
+The balance needs changing for this tree before the tree goes into a pass. T2 did not reach the global route stage, so its figures are not comparable with D1's at global route (latest register 631.7 ps there).
+
 Open after E3
 -------------
 

@@ -308,6 +308,16 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not run
      - not reported
      - e2_e3_post_route_eco.rst
+   * - T2
+     - da36a40 with copies of 16 registers without trees and 60 um buffers (not on main)
+     - tree stage through the balance
+     - -86.9 (after the repair at placement parasitics)
+     - -1,472
+     - 1.2 (same)
+     - not run
+     - not run
+     - not reported
+     - e2_e3_post_route_eco.rst
    * - E2
      - 06c3c6d (D1's routed design)
      - ECO repairs; detailed route killed for memory

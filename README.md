@@ -37,7 +37,7 @@ Open, each with its figure in signoff/pending:
 - electrical on D1: 204 pins over the slew limit at SS (worst 3.19 ns), long nets that the ECO stage's repair is meant to buffer; every scan port now meets a buffer;
 - the post-route ECO stage has repaired D1's routed design but no ECO result is routed yet: in run E2 its repairs left setup at -40.5 ps (13 endpoints, the clock gates' enables) with hold met, and its router, started in the repair session, was killed for want of memory; the stage now routes in a session of its own, and in run E3 (with a step that buffers stretches over 95 um for the bus plan, -60.0 ps after repair) the router stopped in its third pass, after two hours, with DRT-1231 on a pin whose net the repairs had not touched; the stage now destroys such a net's wires and routes again; run E3b, E3's repairs routed with that retry, repeated E3's first pass count for count and was stopped, since the retry's second route could not end within the session (runs/e2_e3_post_route_eco.rst);
 - the latency run on B4's routed netlist misses at 0.943 ns because fills settle after the end of the output budget, and passes at 1.1 ns (run N2); D1's netlist has not been run yet at the time of this commit;
-- the clock tree is over its own budgets: spread 145.5 ps and insertion 615.6 ps on D1's extracted design (clock report), against 94.3 and 565.8 ps; tree trials at the tree stage (T1) cut the latest register from 608.7 to 563.1 ps at the placement estimate with gate copies of 16 registers that drive them directly and a 60 um repeater distance, and no pass has used them yet;
+- the clock tree is over its own budgets: spread 145.5 ps and insertion 615.6 ps on D1's extracted design (clock report), against 94.3 and 565.8 ps; tree trials at the tree stage (T1) cut the latest register from 608.7 to 563.1 ps at the placement estimate with gate copies of 16 registers that drive them directly and a 60 um repeater distance; through the balance stage (T2) that tree met the insertion budget at the placement estimate (557.8 ps) but spread 128.4 ps, since the balance stage leaves a third of its 1,019 branches late, and no pass has used it yet;
 - the bus plan check fails on D1's routed design on one stretch of the bank read bus (`rd_out[138]`, 104.2 um against the plan's 100 um), which the check passed on B4;
 - the cell count: the specification plans about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size), against the requirements' 49,000.
 

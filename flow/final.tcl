@@ -1,9 +1,9 @@
 read_db $::env(INPUT_DB)
 
 # net names apart from cell names
-# Yosys cannot read a netlist in which a wire and a cell share a name, and the
-# restitch stage names each scan port buffer and its net alike
-# (scan_out_buffer_10), so those nets take a suffix.
+# Yosys cannot read a netlist in which a wire and a cell share a name. The
+# restitch stage names its port buffers' nets apart (scan_out_buffer_10_net);
+# any other net that shares a cell's name takes the same suffix here.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

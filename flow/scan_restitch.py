@@ -114,7 +114,9 @@ def port_buffer(port, name, inbound):
     buffer = odb.dbInst.create(block, port_master, name)
     buffer.setLocation(x, y)
     buffer.setPlacementStatus("PLACED")
-    new_net = odb.dbNet.create(block, name)
+    # the net is named apart from the buffer: a netlist in which a wire and a
+    # cell share a name cannot be read by Yosys, and STA warns on it (STA-1652)
+    new_net = odb.dbNet.create(block, name + "_net")
     if inbound:
         for iterm in sinks:
             iterm.disconnect()

@@ -3,12 +3,14 @@ Litija-ISC integration notes
 
 Litija-ISC is a flat hard block, placed once in each engine quadrant of the chip.
 It serves the six clusters of its quadrant through six fetch ports on the core clock ``clk``, and it joins the chip's register ring through ``ring_in`` on its west edge and ``ring_out`` on its east edge, on ``ring_clk``.
-It contains about 122,000 standard cells and 22 fakeram SRAM macros, and it uses M1 to M9, with the chip's own buses allowed on every third M7 track over it.
+It contains about 123,000 standard cells (123,230 in the final netlist of pass D1, taps and fill left out) and 22 fakeram SRAM macros, and it uses M1 to M9, with the chip's own buses allowed on every third M7 track over it.
 Port behaviour is defined in "Litija-ISC interface", and the units, floorplan and clocks in "Litija-ISC specification".
 
 The block is **not signed off**.
 Every figure below names the run that gave it.
-The views and figures are those of run B4, the first routed design, and they are made again from the final database of each later routed run.
+The figures are those of pass D1 (RTL of 0b435f0, routed without the post-route ECO stage, sign-off started at 6870e8f), the latest routed design that was signed off, where D1 measured them.
+The hand-off views, the timing model figures and the abstract's read-back are still those of run B4, the first routed design: D1's views run had not ended when its sign-off was recorded, and its build folder was not kept.
+The views are made again from the final database of each later routed run.
 Figures that rest on the fakeram abstracts (macro timing, power and static drop) are estimates.
 
 Hand-off views
@@ -130,7 +132,7 @@ The cluster port budgets count from the mean clock arrival at the block's own po
 The chip must therefore clock its cluster registers later than the block's ``clk`` pin by about that mean insertion delay, so that both sides of a cluster port see the same edge.
 The timing models carry the insertion delay as clock tree path arcs on ``clk`` and ``ring_clk``, which a clock tree tool can take as the pin's latency.
 
-.. list-table:: Clock arrival at the registers, from the clock pin, in ps (run B4, extracted parasitics)
+.. list-table:: Clock arrival at the registers, from the clock pin, in ps (extracted parasitics)
    :header-rows: 1
 
    * - clock, registers
@@ -138,60 +140,62 @@ The timing models carry the insertion delay as clock tree path arcs on ``clk`` a
      - earliest
      - mean
      - latest
-     - source
-   * - ``clk``, 3,600 port registers
+     - run, source
+   * - ``clk``, port registers
      - slow
-     - 508.6
-     - 591.9
-     - 718.1
-     - clock report
+     - 499.0
+     - 540.8
+     - 615.6
+     - D1, clock report
+   * - ``clk``, all registers
+     - slow
+     - 470.1
+     - 543.6
+     - 615.6
+     - D1, clock report
+   * - ``clk``, 3,616 port registers
+     - slow
+     - 
+     - 509.9
+     - 
+     - D1, sign-off (``port_skew``)
    * - ``clk``, 3,600 port registers
      - fast
      - 293.4
      - 358.7
      - 468.4
-     - clock report
-   * - ``clk``, 19,564 registers
-     - slow
-     - 508.6
-     - 588.0
-     - 718.1
-     - clock report
+     - B4, clock report
    * - ``ring_clk``, 87 port registers
      - slow
      - 380.8
      - 383.4
      - 389.9
-     - clock report
+     - B4, clock report
    * - ``ring_clk``, 87 port registers
      - fast
      - 241.4
      - 243.4
      - 245.8
-     - clock report
-   * - ``clk``, 3,617 port registers
-     - slow
-     - 
-     - 551.6
-     - 674.4
-     - sign-off (``port_skew``)
+     - B4, clock report
    * - ``clk``, model clock tree path, rise
      - slow
      - 409.6
      - 
      - 619.4
-     - timing model
+     - B4, timing model
    * - ``clk``, model clock tree path, rise
      - fast
      - 251.2
      - 
      - 426.5
-     - timing model
+     - B4, timing model
 
-The clock report and sign-off select the port registers in their own ways (3,600 and 3,617 registers), and their means differ by 40 ps.
+D1's fast-corner and ``ring_clk`` figures were not kept, and its timing models were not written, so those rows are B4's; the ``clk`` tree of D1 is about 100 ps shorter at its latest register than B4's (718.1 ps).
+
+The clock report and sign-off select the port registers in their own ways, and their means differ by 31 ps in D1 (40 ps in B4).
 The cause has not been looked into.
 The chip should balance to the model's figures of the closing run.
-The port registers of ``clk`` are spread over 209.5 ps at the slow corner, and sign-off finds one 122.8 ps from their mean against the 47.2 ps that it allows (run B4).
+The port registers of ``clk`` are spread over 116.6 ps at the slow corner, and sign-off finds 58 of 3,616 more than the 47.2 ps that it allows from their mean, the worst 67.8 ps (``u_fetch4.g_line_select[4].fill_shown_reg``; pass D1; B4: 209.5 ps, 381 over, 122.8 ps).
 Until that is mended, no choice of latency at the chip makes every cluster port meet its budget.
 
 Resets
@@ -260,7 +264,7 @@ Port budgets and the timing model
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF.
 ``scan_en`` is held by case analysis (0 in func, 1 in shift).
 The function-mode figures of the scan ports are nominal, since nothing samples the chains outside shift.
-Run B4 misses the output budget on 201 of 1,807 outputs, by up to 117.9 ps (``cluster4_rsp_line[194]`` at the slow corner, sign-off).
+Pass D1 misses the output budget on 22 of 1,807 outputs, by up to 59.4 ps (``cluster3_rsp_line[188]`` from ``u_fetch3.out_data[188]_reg`` at the slow corner, sign-off; B4: 201 outputs, 117.9 ps).
 
 The timing models are written from the routed database and the function-mode constraints, one OpenROAD session for each corner, so that each holds its own corner's delays alone.
 Each model holds:
@@ -276,7 +280,7 @@ The chip's own derates then act on the model's arcs as on any cell.
 ``scan_en`` has no arc, because it is a constant in function mode, and the reset pins have setup arcs alone.
 Shift mode is not modelled, so scan timing at the chip uses the netlist, the SPEF and ``litija_isc_shift.sdc``.
 
-Because the clock-to-output arcs hold the latest arrival only, a hold check at the receiving cluster against the fast model is optimistic by up to the spread of the port registers' clock (175.0 ps at the fast corner in run B4).
+Because the clock-to-output arcs hold the latest arrival only, a hold check at the receiving cluster against the fast model is optimistic by up to the spread of the port registers' clock (175.0 ps at the fast corner in run B4; 116.6 ps at the slow corner in pass D1, whose fast-corner figure was not kept).
 Hold at the cluster ports must therefore be checked flat, with the netlist, the SPEF and ``litija_isc_func.sdc``.
 
 .. list-table:: Model figures in ps, as written in the timing models of run B4 (cluster ports, rising or falling, outputs at the smallest load of their tables, 2.88 fF for the outputs named)
@@ -311,7 +315,7 @@ Scan
 Full scan has 16 chains, all shifted with ``scan_en`` at 1 and both clocks at 10 ns.
 ``scan_en`` reaches about 19,000 flops and the flow bounds it to half a shift period (5 ns), so it must change only between shift cycles.
 
-.. list-table:: Chains of the final netlist (run B4)
+.. list-table:: Chains as stitched at placement (pass R1, RTL of 0b435f0; the restitch after the tree reorders flops within each chain)
    :header-rows: 1
 
    * - chains
@@ -320,11 +324,11 @@ Full scan has 16 chains, all shifted with ``scan_en`` at 1 and both clocks at 10
      - ``scan_out`` against ``scan_in``
    * - 0 to 13
      - ``clk``
-     - 1,303
-     - inverted
+     - 1,314
+     - not inverted
    * - 14
      - ``clk``
-     - 1,300
+     - 1,302
      - not inverted
    * - 15
      - ``ring_clk``
@@ -334,14 +338,15 @@ Full scan has 16 chains, all shifted with ``scan_en`` at 1 and both clocks at 10
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
 No chain crosses between the clocks.
 The chain list that the flow writes beside the final database names every flop in shift order.
-A shift simulation of the final netlist of run B4 passed all 16 chains, and the same run with chain 3 cut failed, as it must.
+A shift simulation of the final netlist of pass D1 passed all 16 chains, and the same run with chain 3 cut failed, as it must (B4 likewise).
 
 Power
 -----
 
-In run B4, ``VDD`` and ``VSS`` are on M9 only, in 25 stripes each, 1.6 um wide, that run north to south over the whole height of the die and end on both the north and the south edge.
-``VSS`` stripes start at x = 3.36 um and ``VDD`` stripes at x = 6.56 um, each every 21.6 um.
+``VDD`` and ``VSS`` are on M9 only, in stripes 1.6 um wide that run north to south over the whole height of the die and end on both the north and the south edge.
+There are 50 ``VSS`` stripes from x = 3.36 um to x = 532.56 um and 49 ``VDD`` stripes from x = 6.56 um to x = 524.96 um (left edges), each every 10.8 um (the grid of 5a85ed4, read from the power grid database of pass R1; B4 had 25 of each every 21.6 um).
 The block's M8 straps run east to west under them every 10.8 um and are not pins.
+Each tag macro has a grid of its own from M5 to M8 over its pins, which meets these stripes.
 M8 and M9 are covered whole by the block, so the chip's own power straps must meet these stripes at the north and south edges, at the same positions and width.
 
 .. list-table:: Macro power (estimates, from the specification)
@@ -360,20 +365,21 @@ M8 and M9 are covered whole by the block, so the chip's own power straps must me
      - 1 mW
      - 6 mW
 
-Sign-off gives 156.0 mW for the whole block on the bench workload, of which 131.8 mW is the fakeram views' own figure (run B4, an estimate).
+Sign-off gives 157.7 mW for the whole block on the bench workload (pass D1; B4: 156.0 mW, of which 131.8 mW was the fakeram views' own figure), an estimate.
 
 The specification holds the static drop to 3% on each rail and does not divide it between the chip and the block.
 Since the drops add, the chip's own drop to the block's M9 stripes must come out of the same 3%.
-In the sign-off of the block alone, run B4 drops 8.38% on ``VDD`` (58.7 mV) and 9.01% on ``VSS`` (63.1 mV) at the supply pins of the six tag macros, and at most 1.9% (13.1 mV) at every other pin (an estimate).
-So at present the block alone is over the whole limit, and no share is left for the chip.
+In the sign-off of the block alone, pass D1 drops 2.2% on ``VDD`` (15.4 mV, worst at ``clkbuf_5_22_0_clk_regs``) and 1.5% on ``VSS`` (10.6 mV), an estimate on the fakeram power.
+That leaves the chip 0.8% of ``VDD`` (5.6 mV) and 1.5% of ``VSS`` down to the block's M9 stripes.
+On the grid of run B4 the drop was 8.38% and 9.01% at the supply pins of the six tag macros, which their own grids now reach.
 
 Reserved M7 tracks and keep-outs
 --------------------------------
 
 The chip routes its own buses on every third M7 track over the block.
-The block's M7 tracks lie every 0.064 um from x = 0.016 um, and the reserved ones are every 0.192 um from x = 0.016 um, 2,795 tracks in all (run B4).
+The block's M7 tracks lie every 0.064 um from x = 0.016 um, and the reserved ones are every 0.192 um from x = 0.016 um, 2,795 tracks in all (2,795 of 8,383 blocked at the floorplan of pass R1, as in B4).
 The chip's M7 track grid must therefore fall on the block's when the block is placed.
-The block keeps every signal wire and power strap off these tracks, and the floorplan check held the routed design of run B4 to it (0 of 1,265 M7 wire positions on a reserved track).
+The block keeps every signal wire and power strap off these tracks, and the floorplan check held the routed designs of run B4 (0 of 1,265 M7 wire positions on a reserved track) and pass D1 to it.
 
 The abstract covers every layer from M1 to M9, and the threshold implant layers, over the whole die, except on M7.
 There it blocks each of the block's own tracks with a strip of the wire width (0.032 um) over the full height and leaves the reserved tracks open.
@@ -387,35 +393,37 @@ No further keep-out around the block has been derived.
 Open items
 ----------
 
-These misses of run B4 stand in the sign-off's pending list, with the fixes that the run record names.
+These misses stand in the sign-off's pending list, each with the cause and next step that its run record names.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (run B4)
+     - figure (pass D1, sign-off, unless named)
      - effect at the chip
    * - setup and hold
-     - setup -232.9 ps at SS (3,207 endpoints), hold -84.4 ps at FF (642 endpoints)
+     - setup -89.1 ps at SS (881 endpoints), outputs -59.4 ps (22 of 1,807), hold -38.5 ps at FF (80 endpoints) and -21.9 ps at TT (5)
      - the timing models carry these paths' clock-to-output and margins, so they will change
    * - port registers and clock slew
-     - port registers up to 122.8 ps from their mean (bar 47.2 ps), 102 clock pins over 60 ps at TT
+     - port registers up to 67.8 ps from their mean (58 of 3,616 over the 47.2 ps bar), 382 clock pins over 60 ps at TT (worst 163.2 ps)
      - the chip cannot balance every cluster port to its budget
    * - electrical
-     - 387 pins over the slew limit at SS, and 12 scan ports with no buffer between the pin and a flop
-     - the input capacitance of those scan ports is a flop's pin and its wire
-   * - static drop
-     - 8.38% on ``VDD`` and 9.01% on ``VSS`` against 3%, at the tag macros (estimate)
-     - no share of the drop is left for the chip
-   * - clock tree budgets
-     - spread 209.5 ps against 94.3 ps, insertion 718.1 ps against 565.8 ps (slow, extracted)
-     - the insertion delay in the models will change
-   * - bus layers
-     - 3,102 bus nets with more than 20 um off their planned layers
+     - 204 pins over the slew limit at SS (worst 3.19 ns); every scan port meets a buffer
      - none at the ports
+   * - clock tree budgets
+     - spread 145.5 ps against 94.3 ps, insertion 615.6 ps against 565.8 ps (slow, extracted, clock report)
+     - the insertion delay in the models will change
+   * - bus plan
+     - one stretch of the bank read bus (``rd_out[138]``) of 104.2 um against the plan's 100 um
+     - none at the ports
+   * - netlist latency
+     - the latency run on B4's routed netlist with slow-corner delays misses at 0.943 ns, since fills settle after the output budget's end (run N2); D1's netlist was not run
+     - the fill outputs of clusters 1 to 5 settle up to 62 ps after the budget (B4)
    * - cell count
-     - 122,355 placed cells against about 49,000 planned
-     - area and leakage above the plan's
+     - 123,230 standard cells against the requirements' 49,000 (the specification's corrected plan: about 125,000 placed)
+     - area and leakage above the requirements' figure
+
+The static drop passed on D1 (see Power), and no post-route ECO result has been routed yet (runs E2 to E4).
 
 The views themselves have these limits:
 

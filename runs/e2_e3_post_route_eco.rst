@@ -1,5 +1,5 @@
-E2 and E3: the ECO stage on D1's routed design
-==============================================
+E2 to E4: the ECO stage on D1's routed design
+=============================================
 
 Runs E2 and E3 take the routed database of pass D1 (``5_2_drt.odb``: RTL of 0b435f0, C2's placement, flow of 6870e8f, routed clean in 13 passes) through the post-route ECO stage, which had not yet run to its end on any design.
 The back end below the ECO stage is D1's, unchanged; every make ran with D1's placement stamp, so that no earlier stage was built again.
@@ -287,12 +287,53 @@ The balance stage was written for a few hundred branches of two levels.
 With a thousand shallow ones, moving a late gate higher leaves it later than before (the latest branch mean rose from 614.9 to 636.6 ps), and a third of the branches stay late.
 The balance needs changing for this tree before the tree goes into a pass. T2 did not reach the global route stage, so its figures are not comparable with D1's at global route (latest register 631.7 ps there).
 
-Open after E3
+E4
+--
+
+E4 routed E3's repaired database (``5_3_eco_repair.odb``, whose stamp was unchanged) with the route stage of ea4d5af at 8 threads, after destroying the wires of the net that stopped E3 (``_011043_``, found from ``u_fetch6.skid_line\[244\]_reg/SI`` by ``ECO_ROUTE_PRE_RIP``); 2,389 nets were left to route.
+It was started with ``make .../6_final.gds`` on C2's placement stamp, so that a routed result would go on through fill, the final database and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass (stage log)
+     - E3
+     - E4
+   * - 1
+     - 17,324 violations, 50 min
+     - 17,324 at the pass's 100% line and 18,183 after it, 46.8 min, peak 45.3 GB
+   * - 2
+     - 4,544
+     - 4,550
+   * - 3
+     - DRT-1231 on ``u_fetch6.skid_line\[244\]_reg/SI``, 7.5 min in
+     - DRT-1231 on ``u_fetch5.g_entry\[4\].mask\[11\]_reg/SE``, about 20 min in
+   * - retry, pass 1
+     - not reached
+     - 22,651
+   * - retry, pass 2
+     - not reached
+     - 8,998
+   * - retry, pass 3
+     - not reached
+     - started about 3 h 35 min after the route began; no later line was read
+
+The second stop was on another pin without an access point, the scan enable of a miss table register, whose net (``net13490``) the repairs had not touched either.
+The retry did as written: it destroyed that net's wires and routed again from the first pass, which started from more violations (22,651), since the scan enable net is large.
+The session ended while the retry's third pass was running, and the machine was then replaced, so E4's stage log, its databases and any result were lost with the build folder; whether the retry ended is not known.
+
+What E4 shows:
+
+- destroying one net's wires before the route moved the stop, not away: each new route of this repaired database met a pin without access in its third pass, on a net that the ECO had not touched;
+- each stop costs a whole new route of about two and a half hours at 8 threads, so this ECO route does not fit in a session unless it ends at its first try;
+- no ECO result has been routed in E1 to E4.
+
+Open after E4
 -------------
 
 - No ECO result is routed, so D1's sign-off (without the ECO stage) stays the latest, and every class that it leaves open stays open.
-- The ECO stage's route: E3 again with the retry, about two and a half hours at 8 threads if no retry is needed; a route whose first pass does not work over the whole die would make the stage affordable, and none has been found in this OpenROAD.
+- The ECO stage's route: E4 met a second pin without access after the first was handled, so the retry alone does not make the route end within a session; a route whose first pass does not work over the whole die would make the stage affordable, and none has been found in this OpenROAD.
 - The stretch step costs the ``wake_ready`` enables about 20 ps; it should take only the planned buses' nets, or the enables need the RTL change named in D1's record first.
 - The clock step: run through detailed routing with the tree's rules handled.
 - The tree for the next pass (T1): gate copies of about 16 registers driving them directly, a repeater distance of about 60 um, and fewer delay buffers at the ungated tree's root, judged after the balance stage at global route.
-- The restitch should name a scan port buffer's net apart from the buffer: with the two alike, the ECO's SPEF reader could not place the buffer's nets (STA-1652 on ``scan_in_buffer_7``), so those 16 nets were timed without their wires in the ECO.
+- The restitch named a scan port buffer's net like the buffer, so the ECO's SPEF reader could not place the buffer's nets (STA-1652 on ``scan_in_buffer_7``) and those 16 nets were timed without their wires in the ECO; from bf3ea87 the net is named ``<buffer>_net``, first used by pass R1.

@@ -348,3 +348,13 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - 14,884 at 80% of the first pass, as in E3
      - not reported
      - e2_e3_post_route_eco.rst
+   * - E4
+     - ea4d5af (E3's repaired database)
+     - ECO route with one net's wires destroyed first; stopped again in its third pass (DRT-1231 on another pin), retried, and lost with the machine during the retry's third pass
+     - not measured
+     - not measured
+     - not measured
+     - not reported
+     - 4,550 after the second pass; 8,998 after the retry's second
+     - not reported
+     - e2_e3_post_route_eco.rst

@@ -17,6 +17,9 @@ The design is **not signed off**.
 The last whole sign-off run is that of pass D1 (RTL of 0b435f0, routed without the ECO stage, sign-off started at 6870e8f with `--record`): SIGNOFF FAIL with 24 checks passed; slack, clocks and electrical open, and ir failed only because its pending row from B4 was still listed, while the drop itself passed (runs/signoff.csv, runs/d1_split_gates.rst).
 D1 splits every clock gate over 48 registers by location and balances the tree after the repair on placement parasitics; setup at SS went from B4's -232.9 ps to -89.1 ps and hold at FF from -84.4 to -38.5 ps.
 
+D1's build folder, with its routed database and run E4's ECO route, was not kept when the build machine was replaced, so every figure of D1 and E4 below stands only in its record.
+Pass R1 rebuilds the design from a clean build folder at bf3ea87 (D1's flow with the scan port buffers' nets named apart from the buffers); its figures go into runs/ as its stages end.
+
 **RTL freeze** was declared at 29a2cc0.
 One change has been made since, for a reason from the bench: a miss could wait behind later misses of its own cluster (469 cycles in the fairness run), since a fetch unit sent its misses in entry order.
 Misses now leave oldest first (0b435f0), the interface states the order rule, every bench run checks it at each fill, and `test=miss_order` fails on the old order; the fairness run's longest wait fell to 54 cycles.
@@ -35,7 +38,7 @@ Open, each with its figure in signoff/pending:
 - setup -89.1 ps at SS (881 endpoints), outputs -59.4 ps (`cluster3_rsp_line`) and hold -38.5 ps at FF (80 endpoints) on D1's routed design, which has not yet had its ECO stage; at global route the misses left were the output gates' enables from `wake_ready` (port wire and the gate's setup time) and the `cluster3_rsp_line` outputs, and the hold misses sit behind leaf buffers that the tree builder put 40 to 54 um from their registers;
 - clocks on D1: port registers up to 67.8 ps from their mean (58 of 3,616 over 47.2 ps) and 382 clock pins over the 60 ps slew at TT (worst 163.2 ps);
 - electrical on D1: 204 pins over the slew limit at SS (worst 3.19 ns), long nets that the ECO stage's repair is meant to buffer; every scan port now meets a buffer;
-- the post-route ECO stage has repaired D1's routed design but no ECO result is routed yet: in run E2 its repairs left setup at -40.5 ps (13 endpoints, the clock gates' enables) with hold met, and its router, started in the repair session, was killed for want of memory; the stage now routes in a session of its own, and in run E3 (with a step that buffers stretches over 95 um for the bus plan, -60.0 ps after repair) the router stopped in its third pass, after two hours, with DRT-1231 on a pin whose net the repairs had not touched; the stage now destroys such a net's wires and routes again; run E3b, E3's repairs routed with that retry, repeated E3's first pass count for count and was stopped, since the retry's second route could not end within the session (runs/e2_e3_post_route_eco.rst);
+- the post-route ECO stage has repaired D1's routed design but no ECO result is routed yet: in run E2 its repairs left setup at -40.5 ps (13 endpoints, the clock gates' enables) with hold met, and its router, started in the repair session, was killed for want of memory; the stage now routes in a session of its own, and in run E3 (with a step that buffers stretches over 95 um for the bus plan, -60.0 ps after repair) the router stopped in its third pass, after two hours, with DRT-1231 on a pin whose net the repairs had not touched; the stage now destroys such a net's wires and routes again; run E3b, E3's repairs routed with that retry, repeated E3's first pass count for count and was stopped; run E4, with that net's wires destroyed before the route, stopped in its third pass on another pin without access (a scan enable), and its retry, a whole new route, was lost with the build machine during its third pass, so no ECO result has been routed and the ECO route does not fit in a session unless it ends at its first try (runs/e2_e3_post_route_eco.rst);
 - the latency run on B4's routed netlist misses at 0.943 ns because fills settle after the end of the output budget, and passes at 1.1 ns (run N2); D1's netlist has not been run yet at the time of this commit;
 - the clock tree is over its own budgets: spread 145.5 ps and insertion 615.6 ps on D1's extracted design (clock report), against 94.3 and 565.8 ps; tree trials at the tree stage (T1) cut the latest register from 608.7 to 563.1 ps at the placement estimate with gate copies of 16 registers that drive them directly and a 60 um repeater distance; through the balance stage (T2) that tree met the insertion budget at the placement estimate (557.8 ps) but spread 128.4 ps, since the balance stage leaves a third of its 1,019 branches late, and no pass has used it yet;
 - the bus plan check fails on D1's routed design on one stretch of the bank read bus (`rd_out[138]`, 104.2 um against the plan's 100 um), which the check passed on B4;

@@ -9,6 +9,8 @@ export CTS_WIRE_LAYER := M5
 export MACRO_TAP_LEVELS := 5
 export CLOCK_GATE_CELL := ICGx4_ASAP7_75t_R
 export MAX_GATE_SINKS := 48
+# a register leaf buffer farther than this from its registers' middle is moved there (um)
+export LEAF_MOVE_DISTANCE := 10
 
 # scan ports
 export SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_R
@@ -61,7 +63,7 @@ final: $(BE)/6_final.odb $(BE)/6_final.gds
 
 # clock tree
 $(BE)/4_1_cts.stamp: $(PLACE_STAMP) FORCE
-	$(call stamp,$< $(BE_FLOW)/cts.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER) $(MACRO_TAP_LEVELS) $(CLOCK_GATE_CELL) $(MAX_GATE_SINKS))
+	$(call stamp,$< $(BE_FLOW)/cts.tcl $(BE_TIMING),$(BE_LIBS) $(CTS_BUFFER) $(MACRO_TAP_LEVELS) $(CLOCK_GATE_CELL) $(MAX_GATE_SINKS) $(LEAF_MOVE_DISTANCE))
 $(BE)/4_1_cts.odb: $(BE)/4_1_cts.stamp | $(PLACE_ODB)
 	$(call backend_stage,$(PLACE_ODB),$(BE_OPENROAD) $(BE_FLOW)/cts.tcl)
 

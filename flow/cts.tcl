@@ -228,6 +228,60 @@ foreach port {clk ring_clk} {
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port
 }
 
+# leaf buffers at their registers
+# The builder leaves a leaf buffer where its sink cluster's branch point fell,
+# and in pass D1 some stood 40 to 54 um from every register that they drive
+# (clkbuf_2_0__f_u_crossbar.gen_station[3].station_clk_part5: a 0.15 ns slew
+# at FF and 50 ps of wire behind the worst hold paths). A tree buffer that
+# drives registers alone, and stands more than LEAF_MOVE_DISTANCE from their
+# middle, is moved there; its input wire grows by as much as its output
+# wire's longest branch shrinks, and the input is driven by a buffer of the
+# level above with a few loads only.
+set leaf_limit [expr {$::env(LEAF_MOVE_DISTANCE) * $dbu}]
+set leaf_moved 0
+set leaf_count 0
+set leaf_far {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set out [$inst findITerm Y]
+  if {$out eq "NULL"} continue
+  set net [$out getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      set registers_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$registers_only || ![llength $sinks]} continue
+  incr leaf_count
+  set mx 0
+  set my 0
+  foreach sink $sinks {
+    incr mx [lindex $sink 1]
+    incr my [lindex $sink 2]
+  }
+  set mx [expr {$mx / [llength $sinks]}]
+  set my [expr {$my / [llength $sinks]}]
+  lassign [[$inst findITerm A] getAvgXY] found bx by
+  if {!$found} { lassign [$inst getLocation] bx by }
+  set distance [expr {abs($bx - $mx) + abs($by - $my)}]
+  if {$distance <= $leaf_limit} continue
+  lappend leaf_far [expr {double($distance) / $dbu}]
+  place_at_middle $inst $sinks
+  incr leaf_moved
+}
+set leaf_far [lsort -real $leaf_far]
+puts [format "cts: %d of %d register leaf buffers moved to their registers' middle (%s um from it before, at most)" \
+  $leaf_moved $leaf_count [expr {[llength $leaf_far] ? [format %.1f [lindex $leaf_far end]] : "none over the limit"}]]
+
 # The branches to the far pairs run about 200 um, so they get repeaters. A
 # trial that repeated every clock net over 100 um left the branch means as
 # far apart on the global route (504 to 835 ps, against 498 to 825 ps) and

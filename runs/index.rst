@@ -358,3 +358,23 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - 4,550 after the second pass; 8,998 after the retry's second
      - not reported
      - e2_e3_post_route_eco.rst
+   * - R1
+     - bf3ea87 (RTL 0b435f0, a clean build folder)
+     - global route with repairs; detailed route stopped at its start in favour of R2
+     - -121.9 (global route, after repair)
+     - -4,613
+     - 1.6
+     - 0
+     - not reached
+     - 49,561 with macros (global route)
+     - r1_r2_leaf_buffers.rst
+   * - R2
+     - 4e5fa14 (R1's placement, leaf buffers moved)
+     - global route with repairs; detailed routing started
+     - -56.1 (global route, after repair)
+     - -1,391
+     - -4.8
+     - 0
+     - running
+     - 49,464 with macros (global route)
+     - r1_r2_leaf_buffers.rst

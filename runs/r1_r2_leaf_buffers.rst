@@ -1,0 +1,145 @@
+R1 and R2: a clean rebuild, and leaf buffers at their registers
+================================================================
+
+The build folder that held pass D1 and runs E2 to E4 was not kept when the build machine was replaced, so no routed database of the current RTL was left.
+Pass R1 builds the design again from a clean build folder; pass R2 takes R1's placement with one change to the tree stage.
+Both ran at 11 threads up to the tree stage (R2 at 4), one beside the other, on this machine.
+
+R1: the flow of bf3ea87 from a clean build folder
+--------------------------------------------------
+
+R1 is D1's flow (RTL of 0b435f0) with the scan port buffers' nets named apart from the buffers (bf3ea87), run with ``make build/litija_isc/5_2_drt.odb`` and no placement stamp of its own, so that every stage ran from the committed files.
+D1 had taken C2's placement; R1 placed the design anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of R1 (stage log lines)
+     - figure
+   * - synthesis
+     - 98,671 cells, 91 s (S2: 98,649)
+   * - floorplan
+     - core 532.17 x 177.39 um, 48.11% against 48%; 2,795 of 8,383 M7 tracks reserved
+   * - stitching
+     - 19,698 flops on ``clk`` in 15 chains (14 of 1,314 and one of 1,302) and 371 on ``ring_clk``
+   * - placement
+     - setup WNS -15.3 ps, TNS -245.5 ps (C2: -8.1 ps, -87 ps)
+   * - tree, repair on placement parasitics (446 s)
+     - setup -69.5 ps, TNS -11.6 ns; hold +7.1 ps at SS and +3.4 ps at FF
+   * - balance on a global route (855 s)
+     - 370 branch means 506.3 to 639.2 ps as built, 512.5 to 651.4 ps after tapping, 122 chain buffers, 92 branches still late
+   * - global route, before its repairs
+     - setup -329.9 ps, TNS -151.3 ns; hold -44.9 ps at SS, -67.9 ps at FF (D1: -233.2 ps, -133.3 ns, -77.6 ps at FF)
+   * - after ``repair_design``
+     - setup -279.9 ps, TNS -133.8 ns
+   * - after the setup repair (resizer's last line)
+     - -56.9 ps, the enable of ``u_fetch6.u_gate_out.u_icg_part6`` (the ``wake_ready`` class)
+   * - after the hold repair and the route of the changed nets (4,331 s for the stage)
+     - setup -121.9 ps, TNS -4.6 ns; hold +15.0 ps at SS, +1.6 ps at FF; 880 hold buffers on 1,808 endpoints, cells moved up to 42.0 um by legalisation
+
+The hold repair cost R1 65 ps of setup: the resizer's setup repair ended at -56.9 ps, and after 880 hold buffers and their legalisation the stage read -121.9 ps.
+D1 needed 109 hold buffers at this point and lost none.
+R1's detailed routing was started and stopped three minutes in, once R2's global route was better (below); R1's databases up to the global route were kept aside.
+
+R2: leaf buffers at the middle of their registers
+-------------------------------------------------
+
+D1's worst hold paths sat behind a leaf buffer that the tree builder had put 40 to 54 um from all twelve of its registers (runs/d1_split_gates.rst), and D1's sign-off found 382 clock pins over the 60 ps slew at TT.
+On R1's tree the builder left 257 of 1,890 register leaf buffers more than 10 um from the middle of their registers, the farthest 94.8 um.
+R2 (flow of 4e5fa14, first run from a work tree of its own on R1's placement stamp) moves each tree buffer that drives registers alone, and stands more than ``LEAF_MOVE_DISTANCE`` (10 um) from its registers' middle, to that middle before the long branches are repeated and the tree legalised; the tree buffer one level up then drives the longer wire.
+
+Clock pins of registers, slow corner, placement estimate (a probe script outside the repository, the same script on both databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R1
+     - R2
+   * - register clock pins over 60 ps, after the tree stage
+     - 343 (165 over 100 ps)
+     - 24 (3 over 100 ps)
+   * - same, after the balance
+     - 340 (165 over 100 ps), worst 148.2 ps
+     - 24 (3 over 100 ps), worst 150.7 ps
+   * - 99th percentile of the slew after the balance
+     - 81.6 ps
+     - 27.8 ps
+
+The 24 pins left are leaves whose registers lie far apart (``u_fetch4`` reply and skid thread registers), where the middle is near none of them, and a few registers on nets that drive tree buffers too, which the step leaves alone.
+
+The clock report (``make clock_report``, placement estimate) after the balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk at the slow corner
+     - R1
+     - R2
+   * - port registers: earliest, mean, latest, spread
+     - 456.9, 528.6, 593.8, 137.0 ps
+     - 468.3, 529.4, 593.8, 125.6 ps
+   * - all registers: earliest, mean, latest, spread
+     - 456.9, 528.4, 593.8, 137.0 ps
+     - 431.5, 531.5, 593.8, 162.4 ps
+   * - fast corner, all registers, spread
+     - 93.8 ps
+     - 110.2 ps
+
+R2's earliest registers are 44 flops of ``u_crossbar.gen_station[3]`` behind ``u_icg_part5``, the gate that the balance found 83.1 ps late on its global route and tapped higher; at the placement estimate that branch now comes early.
+The balance judges on a global route and the clock report on the placement estimate, so this spread is to be read again on the routed design.
+
+At the global route stage (stage log lines, slow corner for setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D1
+     - R1
+     - R2
+   * - tree stage, after the repair on placement parasitics (before the balance)
+     - -73.4 ps, -9.5 ns
+     - -69.5 ps, -11.6 ns
+     - -85.5 ps, -15.1 ns
+   * - global route, setup before repair
+     - -233.2 ps, -133.3 ns
+     - -329.9 ps, -151.3 ns
+     - -313.7 ps, -183.6 ns
+   * - hold before repair, SS / FF
+     - -51.2 / -77.6 ps
+     - -44.9 / -67.9 ps
+     - -47.3 / -41.4 ps (FF TNS -6.4 ns against R1's -13.3 ns)
+   * - setup repair's last line
+     - 
+     - -56.9 ps
+     - -55.1 ps (``u_fetch6.u_gate_out.u_icg_part6/ENA``)
+   * - hold buffers
+     - 109
+     - 880 (1,808 endpoints)
+     - 561 (1,174 endpoints)
+   * - after all repairs: setup WNS, TNS
+     - -60.6 ps, -1.5 ns
+     - -121.9 ps, -4.6 ns
+     - -56.1 ps, -1.4 ns
+   * - after all repairs: hold SS / FF
+     - +10.0 / -29.7 ps
+     - +15.0 / +1.6 ps
+     - +10.2 / -4.8 ps (TNS -22.6 ps)
+   * - overflow, resources used
+     - 0, 30.29%
+     - 0
+     - 0, 30.43%, 2,145,382 um of wire
+   * - stage time
+     - 79 min
+     - 72 min
+     - 69 min
+
+R2 is as good as D1 at global route on setup, far better on hold and clock slew, and clearly better than R1, so R2's global route went on to detailed routing in the main build folder (its databases and stamps copied there, the stamps unchanged, so only ``5_2_drt`` ran again) at 11 threads, started at 15:38.
+
+Open after R2's global route
+----------------------------
+
+- The setup misses at global route are the ``wake_ready`` enables of the output gates (-55 ps), as in D1; the RTL change named in D1's record is still the fix for that class.
+- The hold repair's buffers and their legalisation can cost setup (65 ps in R1); a setup repair after the hold repair, limited so as not to break hold, has not been tried.
+- The balance over-taps a branch whose global-route estimate differs from its placement estimate (station 3 above).

@@ -18,7 +18,9 @@ The last whole sign-off run is that of pass D1 (RTL of 0b435f0, routed without t
 D1 splits every clock gate over 48 registers by location and balances the tree after the repair on placement parasitics; setup at SS went from B4's -232.9 ps to -89.1 ps and hold at FF from -84.4 to -38.5 ps.
 
 D1's build folder, with its routed database and run E4's ECO route, was not kept when the build machine was replaced, so every figure of D1 and E4 below stands only in its record.
-Pass R1 rebuilds the design from a clean build folder at bf3ea87 (D1's flow with the scan port buffers' nets named apart from the buffers); its figures go into runs/ as its stages end.
+Pass R1 rebuilt the design from a clean build folder at bf3ea87 (D1's flow with the scan port buffers' nets named apart from the buffers) up to its global route, where its hold repair (880 buffers) left setup at -121.9 ps.
+Pass R2 (4e5fa14) takes R1's placement and moves each tree leaf buffer that stood more than 10 um from its registers to their middle (257 of 1,890, up to 94.8 um away): register clock pins over 60 ps fell from 340 to 24 at the slow corner's placement estimate, and at global route after repair setup is -56.1 ps (D1: -60.6) with hold -4.8 ps at FF (D1: -29.7), no overflow (runs/r1_r2_leaf_buffers.rst).
+R2's detailed routing started at 15:38 of this session's day at 11 threads; at this commit it has not ended, and no routed figure of R2 exists.
 
 **RTL freeze** was declared at 29a2cc0.
 One change has been made since, for a reason from the bench: a miss could wait behind later misses of its own cluster (469 cycles in the fairness run), since a fetch unit sent its misses in entry order.

@@ -370,11 +370,11 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - r1_r2_leaf_buffers.rst
    * - R2
      - 4e5fa14 (R1's placement, leaf buffers moved)
-     - global route with repairs; detailed routing started
-     - -56.1 (global route, after repair)
-     - -1,391
-     - -4.8
+     - final database and GDS, without the ECO stage
+     - -85.3 (final report; -56.1 at global route)
+     - -21,558
+     - -16.6 (final report)
      - 0
-     - running
+     - 0 after detailed routing
      - 49,464 with macros (global route)
      - r1_r2_leaf_buffers.rst

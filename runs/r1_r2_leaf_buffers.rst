@@ -135,7 +135,66 @@ At the global route stage (stage log lines, slow corner for setup):
      - 72 min
      - 69 min
 
-R2 is as good as D1 at global route on setup, far better on hold and clock slew, and clearly better than R1, so R2's global route went on to detailed routing in the main build folder (its databases and stamps copied there, the stamps unchanged, so only ``5_2_drt`` ran again) at 11 threads, started at 15:38.
+R2 is as good as D1 at global route on setup, far better on hold and clock slew, and clearly better than R1, so R2's global route went on to detailed routing in the main build folder (its databases and stamps copied there; the stamps were unchanged, so only ``5_2_drt`` ran again).
+
+R2 routed
+---------
+
+Detailed routing took R2's repaired global route (``5_1_grt.odb``) at 11 threads, with nothing else heavy beside it, and ended clean after eight passes in 2 h 56 min (``5_2_drt.odb: 10562 s``)::
+
+    [INFO DRT-0267] cpu time = 29:08:55, elapsed time = 02:51:47, memory = 39985.54 (MB), peak = 44943.42 (MB)
+    route: 0 violations after detailed route
+    route: 0 antenna violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5, 6
+     - 7
+   * - violations after it, R2
+     - 51,393
+     - 14,061
+     - 12,051
+     - 760
+     - 59
+     - 13, 13
+     - 0
+   * - time, R2
+     - 38 min
+     - 57 min
+     - 44 min
+     - about 25 min
+     - 
+     - 
+     - 
+   * - violations after it, D1
+     - 60,873
+     - 15,435
+     - 12,921
+     - 633
+     - 92
+     - 28, 21
+     - 0 after pass 12
+
+The routed design has 1,894,492 um of signal wire (M2 319,796, M3 478,469, M4 459,917, M5 288,150, M6 314,049, M7 34,108 um; none on M1, M8 or M9) and 1,660,303 vias.
+R2 was taken to fill, the final database and GDS without the ECO stage (``ECO_STAGE=0``), and the final stage renamed no net (the restitch of bf3ea87 names the port buffers' nets apart).
+Its own report on the extracted design::
+
+    timing: final slow setup WNS -85.3 ps TNS -21557.8 ps, hold WNS -0.3 ps TNS -0.3 ps
+    timing: final fast setup WNS 159.9 ps TNS 0.0 ps, hold WNS -16.6 ps TNS -492.3 ps
+
+D1's final report read -89.1 ps (TNS -17.4 ns) for setup and -38.5 ps at FF for hold, so the routed setup is as before, with 4 ps less WNS and 4 ns more TNS, and the worst hold at FF is 22 ps smaller.
+Setup again lost about 30 ps between the global route (-56.1 ps) and the extracted routed design.
+
+.. image:: ../doc/images/r2_routed.png
+
+Drawn by flow/layout_image.py from R2's final database, with the colours of D1's picture.
 
 Open after R2's global route
 ----------------------------

@@ -6,10 +6,10 @@ Misses from all clusters are merged by line, queued by bank, read once and broad
 A byte ring on its own 100 MHz clock loads the store, locks lines and reads miss counters.
 The block is flat ASAP7 at 1.06 GHz (943 ps) with 22 SRAM macros.
 
-![routed layout of pass D1](doc/images/d1_routed.png)
+![routed layout of pass R2](doc/images/r2_routed.png)
 
-The picture is the routed final database of pass D1 (RTL of 0b435f0 on C2's placement, flow of 6870e8f, without the ECO stage; drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
-Long M6 buses run across the middle band and over the macros, and M7 carries mostly the two columns between the banks and the middle band, off the reserved tracks.
+The picture is the routed final database of pass R2 (RTL of 0b435f0, R1's placement, flow of 4e5fa14, without the ECO stage; drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
+Long M6 buses run across the middle band and over the macros, and M7 carries mostly short north-south wires in the middle band between the inner banks.
 
 ## Status
 
@@ -20,7 +20,8 @@ D1 splits every clock gate over 48 registers by location and balances the tree a
 D1's build folder, with its routed database and run E4's ECO route, was not kept when the build machine was replaced, so every figure of D1 and E4 below stands only in its record.
 Pass R1 rebuilt the design from a clean build folder at bf3ea87 (D1's flow with the scan port buffers' nets named apart from the buffers) up to its global route, where its hold repair (880 buffers) left setup at -121.9 ps.
 Pass R2 (4e5fa14) takes R1's placement and moves each tree leaf buffer that stood more than 10 um from its registers to their middle (257 of 1,890, up to 94.8 um away): register clock pins over 60 ps fell from 340 to 24 at the slow corner's placement estimate, and at global route after repair setup is -56.1 ps (D1: -60.6) with hold -4.8 ps at FF (D1: -29.7), no overflow (runs/r1_r2_leaf_buffers.rst).
-R2's detailed routing started at 15:38 of this session's day at 11 threads; at this commit it has not ended, and no routed figure of R2 exists.
+R2 routed clean in eight passes (2 h 56 min at 11 threads, 0 violations, 0 antenna violations) and was taken to fill, the final database and GDS without the ECO stage; its final report on the extracted design reads setup -85.3 ps (TNS -21.6 ns) and hold -16.6 ps at FF and -0.3 ps at SS, against D1's -89.1 ps, -38.5 ps and +5.1 ps (runs/r1_r2_leaf_buffers.rst).
+R2's whole sign-off run was started on that final database at 4a4383b's flow; until its record lands, the targets below are still D1's.
 
 **RTL freeze** was declared at 29a2cc0.
 One change has been made since, for a reason from the bench: a miss could wait behind later misses of its own cluster (469 cycles in the fairness run), since a fetch unit sent its misses in entry order.

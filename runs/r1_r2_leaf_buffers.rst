@@ -196,6 +196,63 @@ Setup again lost about 30 ps between the global route (-56.1 ps) and the extract
 
 Drawn by flow/layout_image.py from R2's final database, with the colours of D1's picture.
 
+Sign-off of R2
+--------------
+
+``make signoff ECO_STAGE=0`` with ``SIGNOFF_RECORD=--record`` (flow of 4a4383b, which equals 4e5fa14's back end; runs/signoff.csv) ended the ``signoff run``::
+
+    SIGNOFF OPEN litija_isc (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failing item is under a pending row, and every other check passed, ir among them (D1 failed ir only on a stale pending row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - D1 (sign-off, no ECO stage)
+     - R2 (sign-off, no ECO stage)
+   * - setup, func, SS
+     - -89.1 ps, 881 endpoints, -17 ns
+     - -85.3 ps, 1,093 endpoints, -21.5 ns
+   * - output setup, func, SS
+     - -59.4 ps, 22 endpoints
+     - -30.0 ps, 7 endpoints
+   * - hold, FF / TT / SS
+     - -38.5 (80 endpoints) / -21.9 (5) / met
+     - -17.0 (151) / -6.9 (6) / -0.3 (1)
+   * - port-register skew, clk, SS
+     - 67.8 ps, 58 of 3,616 over 47.2 ps
+     - 84.8 ps, 86 of 3,613 over (74.0 ps at TT, 67.3 ps at FF)
+   * - clock slew at TT
+     - 382 pins over 60 ps, worst 163.2 ps
+     - 14 pins over, worst 112.4 ps
+   * - signal slew at SS / TT and FF
+     - 204 / 32 pins over, worst 3.189 ns
+     - 152 / 27 pins over, worst 3.061 ns
+   * - static IR drop, VDD / VSS (estimate)
+     - 2.2% / 1.5%
+     - 1.55% (10.8 mV at clkbuf_skew_173) / 1.82% (12.7 mV at clkbuf_skew_181)
+   * - power (estimate)
+     - 157.7 mW
+     - 157.7 mW
+   * - placed standard cells
+     - 123,230 (final netlist)
+     - 123,077 (sign-off's placed_cells)
+
+The sign-off lines::
+
+    fail setup/func/SS: -0.085295 ns (at least 0), u_fetch5.out_valid_reg/QN to u_fetch5.u_way1.u_macro/we_in; 1093 of 44862 endpoints miss, by 21.47 ns in all
+    fail output_setup/func/SS: -0.029995 ns (at least 0), u_fetch3.out_data[171]_reg/QN to cluster3_rsp_line[171]; 7 of 1807 endpoints miss, by 0.07177 ns in all
+    fail hold/func/FF: -0.017047 ns (at least 0), cluster4_req_thread[3] to u_fetch4.lookup_thread[3]_reg/D; 151 of 43834 endpoints miss, by 0.4955 ns in all
+    fail port_skew/func/SS/clk: 0.084811 ns (at most 0.04715), u_fetch4.g_line_select[10].fill_shown_reg/CLK at 0.6001, mean 0.5152; 86 of 3613 port registers over
+    fail slew/func/TT: 112.42 ps (at most 60), u_fetch4.reply_thread[0]_reg/CLK; 14 of 20069 pins over
+    fail slew/func/SS: 152 pins over; worst u_coalescer.bank_higher[1][1]_reg/D 3.061 ns (at most 0.32), u_coalescer.bank_higher[3][3]_reg/D 3.003 ns (at most 0.32)
+
+The leaf move did what it was for: the clock slew misses fell from 382 to 14, hold at FF from -38.5 to -17.0 ps, and the output misses from 22 to 7.
+The port registers are further from their mean (84.8 ps against 67.8 ps), and the latest of them are u_fetch4's ``fill_shown`` flags, about 85 ps after the mean; that is a balance fault to read on R2's routed tree.
+The worst hold path at FF now starts at a cluster input (``cluster4_req_thread[3]``), whose hold margin at the port is the constraints' minimum input delay of 0.
+The scan shift run (all 16 chains, 1,995 bits; the run with chain 3 cut failed, as it must) and the four-state run (the run without a reset failed, as it must) passed on R2's final netlist.
+
 Open after R2's global route
 ----------------------------
 

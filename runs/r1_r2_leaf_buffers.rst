@@ -251,7 +251,23 @@ The sign-off lines::
 The leaf move did what it was for: the clock slew misses fell from 382 to 14, hold at FF from -38.5 to -17.0 ps, and the output misses from 22 to 7.
 The port registers are further from their mean (84.8 ps against 67.8 ps), and the latest of them are u_fetch4's ``fill_shown`` flags, about 85 ps after the mean; that is a balance fault to read on R2's routed tree.
 The worst hold path at FF now starts at a cluster input (``cluster4_req_thread[3]``), whose hold margin at the port is the constraints' minimum input delay of 0.
-The scan shift run (all 16 chains, 1,995 bits; the run with chain 3 cut failed, as it must) and the four-state run (the run without a reset failed, as it must) passed on R2's final netlist.
+The project's own checks then ran on R2's final database in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on R2
+   * - scan shift (all 16 chains of the final netlist, 1,995 bits)
+     - pass; the run with chain 3 cut failed, as it must
+   * - four-state run of the final netlist
+     - pass after 173 clk edges; the run without a reset failed, as it must
+   * - floorplan
+     - pass: 47.85% of the fixed core at the floorplan, 2,795 of 2,795 reserved M7 tracks blocked, 0 of 1,657 M7 signal wire positions on them; every bad input caught
+   * - bus plan
+     - fail: one return bus net (``net19913``) has 21.2 um on M7, off the plan's layers (D1 failed instead on a 104.2 um stretch, which R2 does not have: longest bank read stretch 94.7 um); all 13 bad inputs caught
+   * - SLVT share
+     - pass: 3,803 of 123,077 cells (3.1%); the bad case failed, as it must
 
 Open after R2's global route
 ----------------------------

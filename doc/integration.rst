@@ -3,13 +3,13 @@ Litija-ISC integration notes
 
 Litija-ISC is a flat hard block, placed once in each engine quadrant of the chip.
 It serves the six clusters of its quadrant through six fetch ports on the core clock ``clk``, and it joins the chip's register ring through ``ring_in`` on its west edge and ``ring_out`` on its east edge, on ``ring_clk``.
-It contains about 123,000 standard cells (123,230 in the final netlist of pass D1, taps and fill left out) and 22 fakeram SRAM macros, and it uses M1 to M9, with the chip's own buses allowed on every third M7 track over it.
+It contains about 123,000 standard cells (123,077 placed in pass R2, taps and fill left out) and 22 fakeram SRAM macros, and it uses M1 to M9, with the chip's own buses allowed on every third M7 track over it.
 Port behaviour is defined in "Litija-ISC interface", and the units, floorplan and clocks in "Litija-ISC specification".
 
 The block is **not signed off**.
 Every figure below names the run that gave it.
-The figures are those of pass D1 (RTL of 0b435f0, routed without the post-route ECO stage, sign-off started at 6870e8f), the latest routed design that was signed off, where D1 measured them.
-The hand-off views, the timing model figures and the abstract's read-back are still those of run B4, the first routed design: D1's views run had not ended when its sign-off was recorded, and its build folder was not kept.
+The figures are those of pass R2 (RTL of 0b435f0, flow of 4e5fa14, routed without the post-route ECO stage, sign-off started at 4a4383b), the latest routed design that was signed off, where R2 measured them, and otherwise those of pass D1, its predecessor, as named.
+The hand-off views, the timing model figures and the abstract's read-back are still those of run B4, the first routed design, until R2's views run lands.
 The views are made again from the final database of each later routed run.
 Figures that rest on the fakeram abstracts (macro timing, power and static drop) are estimates.
 
@@ -195,7 +195,7 @@ D1's fast-corner and ``ring_clk`` figures were not kept, and its timing models w
 The clock report and sign-off select the port registers in their own ways, and their means differ by 31 ps in D1 (40 ps in B4).
 The cause has not been looked into.
 The chip should balance to the model's figures of the closing run.
-The port registers of ``clk`` are spread over 116.6 ps at the slow corner, and sign-off finds 58 of 3,616 more than the 47.2 ps that it allows from their mean, the worst 67.8 ps (``u_fetch4.g_line_select[4].fill_shown_reg``; pass D1; B4: 209.5 ps, 381 over, 122.8 ps).
+The port registers of ``clk`` are spread over 116.6 ps at the slow corner in pass D1; in pass R2 sign-off finds 86 of 3,613 more than the 47.2 ps that it allows from their mean (515.2 ps), the worst 84.8 ps (``u_fetch4.g_line_select[10].fill_shown_reg`` at 600.1 ps; D1: 58 over, 67.8 ps; B4: 381 over, 122.8 ps).
 Until that is mended, no choice of latency at the chip makes every cluster port meet its budget.
 
 Resets
@@ -264,7 +264,7 @@ Port budgets and the timing model
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF.
 ``scan_en`` is held by case analysis (0 in func, 1 in shift).
 The function-mode figures of the scan ports are nominal, since nothing samples the chains outside shift.
-Pass D1 misses the output budget on 22 of 1,807 outputs, by up to 59.4 ps (``cluster3_rsp_line[188]`` from ``u_fetch3.out_data[188]_reg`` at the slow corner, sign-off; B4: 201 outputs, 117.9 ps).
+Pass R2 misses the output budget on 7 of 1,807 outputs, by up to 30.0 ps (``cluster3_rsp_line[171]`` from ``u_fetch3.out_data[171]_reg`` at the slow corner, sign-off; D1: 22 outputs, 59.4 ps; B4: 201 outputs, 117.9 ps).
 
 The timing models are written from the routed database and the function-mode constraints, one OpenROAD session for each corner, so that each holds its own corner's delays alone.
 Each model holds:
@@ -338,7 +338,7 @@ Full scan has 16 chains, all shifted with ``scan_en`` at 1 and both clocks at 10
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
 No chain crosses between the clocks.
 The chain list that the flow writes beside the final database names every flop in shift order.
-A shift simulation of the final netlist of pass D1 passed all 16 chains, and the same run with chain 3 cut failed, as it must (B4 likewise).
+A shift simulation of the final netlist of pass R2 passed all 16 chains (1,995 bits), and the same run with chain 3 cut failed, as it must (D1 and B4 likewise).
 
 Power
 -----
@@ -365,12 +365,12 @@ M8 and M9 are covered whole by the block, so the chip's own power straps must me
      - 1 mW
      - 6 mW
 
-Sign-off gives 157.7 mW for the whole block on the bench workload (pass D1; B4: 156.0 mW, of which 131.8 mW was the fakeram views' own figure), an estimate.
+Sign-off gives 157.7 mW for the whole block on the bench workload (passes R2 and D1; B4: 156.0 mW, of which 131.8 mW was the fakeram views' own figure), an estimate.
 
 The specification holds the static drop to 3% on each rail and does not divide it between the chip and the block.
 Since the drops add, the chip's own drop to the block's M9 stripes must come out of the same 3%.
-In the sign-off of the block alone, pass D1 drops 2.2% on ``VDD`` (15.4 mV, worst at ``clkbuf_5_22_0_clk_regs``) and 1.5% on ``VSS`` (10.6 mV), an estimate on the fakeram power.
-That leaves the chip 0.8% of ``VDD`` (5.6 mV) and 1.5% of ``VSS`` down to the block's M9 stripes.
+In the sign-off of the block alone, pass R2 drops 1.55% on ``VDD`` (10.8 mV, worst at ``clkbuf_skew_173``) and 1.82% on ``VSS`` (12.7 mV, at ``clkbuf_skew_181``), an estimate on the fakeram power (D1: 2.2% and 1.5%).
+That leaves the chip about 1.4% of ``VDD`` and 1.2% of ``VSS`` down to the block's M9 stripes.
 On the grid of run B4 the drop was 8.38% and 9.01% at the supply pins of the six tag macros, which their own grids now reach.
 
 Reserved M7 tracks and keep-outs
@@ -379,7 +379,7 @@ Reserved M7 tracks and keep-outs
 The chip routes its own buses on every third M7 track over the block.
 The block's M7 tracks lie every 0.064 um from x = 0.016 um, and the reserved ones are every 0.192 um from x = 0.016 um, 2,795 tracks in all (2,795 of 8,383 blocked at the floorplan of pass R1, as in B4).
 The chip's M7 track grid must therefore fall on the block's when the block is placed.
-The block keeps every signal wire and power strap off these tracks, and the floorplan check held the routed designs of run B4 (0 of 1,265 M7 wire positions on a reserved track) and pass D1 to it.
+The block keeps every signal wire and power strap off these tracks, and the floorplan check held the routed designs of run B4, pass D1 and pass R2 to it (R2: 0 of 1,657 M7 signal wire positions on a reserved track).
 
 The abstract covers every layer from M1 to M9, and the threshold implant layers, over the whole die, except on M7.
 There it blocks each of the block's own tracks with a strip of the wire width (0.032 um) over the full height and leaves the reserved tracks open.
@@ -399,31 +399,31 @@ These misses stand in the sign-off's pending list, each with the cause and next 
    :header-rows: 1
 
    * - item
-     - figure (pass D1, sign-off, unless named)
+     - figure (pass R2, sign-off, unless named)
      - effect at the chip
    * - setup and hold
-     - setup -89.1 ps at SS (881 endpoints), outputs -59.4 ps (22 of 1,807), hold -38.5 ps at FF (80 endpoints) and -21.9 ps at TT (5)
+     - setup -85.3 ps at SS (1,093 endpoints), outputs -30.0 ps (7 of 1,807), hold -17.0 ps at FF (151 endpoints, from cluster inputs), -6.9 ps at TT (6) and -0.3 ps at SS (1)
      - the timing models carry these paths' clock-to-output and margins, so they will change
    * - port registers and clock slew
-     - port registers up to 67.8 ps from their mean (58 of 3,616 over the 47.2 ps bar), 382 clock pins over 60 ps at TT (worst 163.2 ps)
+     - port registers up to 84.8 ps from their mean (86 of 3,613 over the 47.2 ps bar), 14 clock pins over 60 ps at TT (worst 112.4 ps)
      - the chip cannot balance every cluster port to its budget
    * - electrical
-     - 204 pins over the slew limit at SS (worst 3.19 ns); every scan port meets a buffer
+     - 152 pins over the slew limit at SS (worst 3.06 ns); every scan port meets a buffer
      - none at the ports
    * - clock tree budgets
-     - spread 145.5 ps against 94.3 ps, insertion 615.6 ps against 565.8 ps (slow, extracted, clock report)
+     - spread 145.5 ps against 94.3 ps, insertion 615.6 ps against 565.8 ps (pass D1, slow, extracted, clock report)
      - the insertion delay in the models will change
    * - bus plan
-     - one stretch of the bank read bus (``rd_out[138]``) of 104.2 um against the plan's 100 um
+     - one return bus net with 21.2 um on M7, off the plan's layers; every stretch within 100 um
      - none at the ports
    * - netlist latency
-     - the latency run on B4's routed netlist with slow-corner delays misses at 0.943 ns, since fills settle after the output budget's end (run N2); D1's netlist was not run
+     - the latency run on B4's routed netlist with slow-corner delays misses at 0.943 ns, since fills settle after the output budget's end (run N2)
      - the fill outputs of clusters 1 to 5 settle up to 62 ps after the budget (B4)
    * - cell count
-     - 123,230 standard cells against the requirements' 49,000 (the specification's corrected plan: about 125,000 placed)
+     - 123,077 placed standard cells against the requirements' 49,000 (the specification's corrected plan: about 125,000 placed)
      - area and leakage above the requirements' figure
 
-The static drop passed on D1 (see Power), and no post-route ECO result has been routed yet (runs E2 to E4).
+The static drop passed on R2 and D1 (see Power), and no post-route ECO result has been routed yet (runs E2 to E4).
 
 The views themselves have these limits:
 

@@ -268,6 +268,11 @@ The project's own checks then ran on R2's final database in the same ``make sign
      - fail: one return bus net (``net19913``) has 21.2 um on M7, off the plan's layers (D1 failed instead on a 104.2 um stretch, which R2 does not have: longest bank read stretch 94.7 um); all 13 bad inputs caught
    * - SLVT share
      - pass: 3,803 of 123,077 cells (3.1%); the bad case failed, as it must
+   * - clock budgets (extracted, slow corner)
+     - fail: clk spread 175.4 ps against 94.3 ps and insertion 637.9 ps against 565.8 ps (all registers 462.4 to 637.9 ps, mean 549.1 ps; port registers 494.7 to 637.9 ps, mean 542.9 ps); fast corner spread 119.2 ps (D1: 145.5 and 615.6 ps at the slow corner)
+
+The leaf move made the tree's spread and its latest register worse on the extracted design (175.4 against 145.5 ps, 637.9 against 615.6 ps), as the placement estimate after the balance had shown (162.4 against 137.0 ps): moved leaves lengthen the wire from the level above, and the balance, judged on a global route, does not bring every branch back.
+So R2 trades tree spread for leaf slew and hold; a balance that times the moved leaves on their routed length is the next step for this class.
 
 Open after R2's global route
 ----------------------------

@@ -31,7 +31,7 @@ Closed:
 - the bus plan check passes on B4's routed design against the plan as rewritten from it (0 of 14,778 bus nets off their layers; this OpenROAD gives no net a layer range of its own);
 - the hand-off views (GDS, abstract, Liberty at the slow and fast corners, SPEF, netlist, SDC of both modes) are made by `make views` and each is read back and compared with the netlist's ports, with 13 damaged views caught (on B4's final database);
 - static IR drop at 1.55% on VDD and 1.82% on VSS on R2's routed design (sign-off, an estimate on the fakeram power);
-- on R2's routed design (sign-off): drc, lvs, routing, grid, placement, macros, gate-level runs, equivalence, RTL match, structure, crossings, corners, parasitics, power, ir, sdc, constrained, exceptions, bench, coverage, mutants, size, design, lock and goals pass; the scan shift run (16 chains) and the four-state run pass on R2's final netlist; the floorplan check (0 of 1,657 M7 signal wire positions on reserved tracks) and the SLVT check (3.1%) pass on R2; R2's clock report, views and netlist latency runs were running at this commit.
+- on R2's routed design (sign-off): drc, lvs, routing, grid, placement, macros, gate-level runs, equivalence, RTL match, structure, crossings, corners, parasitics, power, ir, sdc, constrained, exceptions, bench, coverage, mutants, size, design, lock and goals pass; the scan shift run (16 chains) and the four-state run pass on R2's final netlist; the floorplan check (0 of 1,657 M7 signal wire positions on reserved tracks) and the SLVT check (3.1%) pass on R2; R2's views and netlist latency runs were running at this commit.
 
 Open, each with its figure in signoff/pending:
 - setup -85.3 ps at SS (1,093 endpoints; worst `u_fetch5.out_valid_reg` to the way macro's `we_in`), outputs -30.0 ps (7, `cluster3_rsp_line`) and hold -17.0 ps at FF (151 endpoints, from cluster inputs) on R2's routed design without the ECO stage; at global route the misses left were the output gates' enables from `wake_ready` (-56 ps: port wire and the gate's setup time, for which D1's record names an RTL change), and routing cost about 30 ps more;
@@ -39,7 +39,7 @@ Open, each with its figure in signoff/pending:
 - electrical on R2: 152 pins over the slew limit at SS (worst 3.06 ns at `u_coalescer.bank_higher[1][1]_reg/D`), long nets that the ECO stage's repair is meant to buffer; every scan port meets a buffer;
 - the post-route ECO stage has never produced a routed result: on D1 its repairs reached -40.5 ps with hold met (E2), but E2's router was killed for memory, and E3 and E4 stopped in their third pass with DRT-1231 on pins of nets that the repairs had not touched; E4's retry, a whole new route, was lost with the build machine, so the ECO route does not fit in a session unless it ends at its first try (runs/e2_e3_post_route_eco.rst);
 - the latency run on B4's routed netlist misses at 0.943 ns because fills settle after the end of the output budget, and passes at 1.1 ns (run N2); R2's netlist run was running at this commit;
-- the clock tree is over its own budgets (D1: spread 145.5 ps and insertion 615.6 ps extracted, against 94.3 and 565.8 ps; R2 at the placement estimate after the balance: latest register 593.8 ps, port registers spread 125.6 ps); tree trials T1 and T2 (gate copies of 16 registers, 60 um repeaters) met the insertion budget at the placement estimate but not the spread, and no pass has used them;
+- the clock tree is over its own budgets: spread 175.4 ps and insertion 637.9 ps on R2's extracted design, against 94.3 and 565.8 ps (D1: 145.5 and 615.6 ps; R2's moved leaves trade spread for leaf slew and hold); tree trials T1 and T2 (gate copies of 16 registers, 60 um repeaters) met the insertion budget at the placement estimate but not the spread, and no pass has used them;
 - the bus plan check fails on R2's routed design on one return bus net with 21.2 um on M7, off the plan's layers; every stretch is within the plan's 100 um (D1 failed on a 104.2 um stretch);
 - the cell count: the specification plans about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size), against the requirements' 49,000; R2 places 123,077.
 
@@ -58,7 +58,7 @@ Open, each with its figure in signoff/pending:
 | cells | about 49,000 (requirements); about 99,000 synthesised and 125,000 placed (specification, section Size, corrected from run S2) | 98,671 synthesised in the flow (98,649 in sign-off's own synthesis); 123,077 placed standard cells | R1, synthesis; R2, sign-off |
 | SLVT share | 32% at most | 3.1% (3,803 of 123,077 cells) | R2, SLVT check |
 | signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 2,795 reserved M7 tracks blocked, 0 of 1,657 M7 signal wire positions on them; the router put no wire on M1, M8 or M9 | R2, floorplan check and router |
-| clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 145.5 ps, insertion 615.6 ps at the slow corner, extracted (D1, clock report); on R2 port registers up to 84.8 ps from their mean and 14 clock pins over 60 ps slew at TT (R2, sign-off) | D1, clock report; R2, sign-off |
+| clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 175.4 ps, insertion 637.9 ps at the slow corner, extracted (D1: 145.5 and 615.6 ps); port registers up to 84.8 ps from their mean, 14 clock pins over 60 ps slew at TT | R2, clock report and sign-off |
 | static IR drop | 3% per rail | 1.55% VDD (10.8 mV), 1.82% VSS (12.7 mV), on the fakeram power (estimate) | R2, sign-off |
 | power | | 157.7 mW on the bench workload (estimate) | R2, sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open under their pending rows. CI on a clean clone of 5a8e711 with an empty HOME: 9 passed, 0 failed (about 16 minutes) | R2, sign-off; CI |

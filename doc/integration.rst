@@ -141,42 +141,42 @@ The timing models carry the insertion delay as clock tree path arcs on ``clk`` a
      - mean
      - latest
      - run, source
-   * - ``clk``, port registers
+   * - ``clk``, 3,600 port registers
      - slow
-     - 499.0
-     - 540.8
-     - 615.6
-     - D1, clock report
-   * - ``clk``, all registers
+     - 494.7
+     - 542.9
+     - 637.9
+     - R2, clock report
+   * - ``clk``, 19,720 registers
      - slow
-     - 470.1
-     - 543.6
-     - 615.6
-     - D1, clock report
-   * - ``clk``, 3,616 port registers
+     - 462.4
+     - 549.1
+     - 637.9
+     - R2, clock report
+   * - ``clk``, 3,613 port registers
      - slow
      - 
-     - 509.9
-     - 
-     - D1, sign-off (``port_skew``)
+     - 515.2
+     - 600.1 (the farthest from the mean)
+     - R2, sign-off (``port_skew``)
    * - ``clk``, 3,600 port registers
      - fast
-     - 293.4
-     - 358.7
-     - 468.4
-     - B4, clock report
+     - 301.7
+     - 336.8
+     - 410.6
+     - R2, clock report
    * - ``ring_clk``, 87 port registers
      - slow
-     - 380.8
-     - 383.4
-     - 389.9
-     - B4, clock report
+     - 392.3
+     - 421.2
+     - 434.5
+     - R2, clock report
    * - ``ring_clk``, 87 port registers
      - fast
-     - 241.4
-     - 243.4
-     - 245.8
-     - B4, clock report
+     - 251.3
+     - 272.6
+     - 284.3
+     - R2, clock report
    * - ``clk``, model clock tree path, rise
      - slow
      - 409.6
@@ -190,9 +190,9 @@ The timing models carry the insertion delay as clock tree path arcs on ``clk`` a
      - 426.5
      - B4, timing model
 
-D1's fast-corner and ``ring_clk`` figures were not kept, and its timing models were not written, so those rows are B4's; the ``clk`` tree of D1 is about 100 ps shorter at its latest register than B4's (718.1 ps).
+D1's tree reached its latest register at 615.6 ps with a spread of 145.5 ps; R2's leaf buffers, moved to their registers, make it 637.9 ps and 175.4 ps (slow corner).
 
-The clock report and sign-off select the port registers in their own ways, and their means differ by 31 ps in D1 (40 ps in B4).
+The clock report and sign-off select the port registers in their own ways, and their means differ by 28 ps in R2 (31 ps in D1, 40 ps in B4).
 The cause has not been looked into.
 The chip should balance to the model's figures of the closing run.
 The port registers of ``clk`` are spread over 116.6 ps at the slow corner in pass D1; in pass R2 sign-off finds 86 of 3,613 more than the 47.2 ps that it allows from their mean (515.2 ps), the worst 84.8 ps (``u_fetch4.g_line_select[10].fill_shown_reg`` at 600.1 ps; D1: 58 over, 67.8 ps; B4: 381 over, 122.8 ps).
@@ -280,7 +280,7 @@ The chip's own derates then act on the model's arcs as on any cell.
 ``scan_en`` has no arc, because it is a constant in function mode, and the reset pins have setup arcs alone.
 Shift mode is not modelled, so scan timing at the chip uses the netlist, the SPEF and ``litija_isc_shift.sdc``.
 
-Because the clock-to-output arcs hold the latest arrival only, a hold check at the receiving cluster against the fast model is optimistic by up to the spread of the port registers' clock (175.0 ps at the fast corner in run B4; 116.6 ps at the slow corner in pass D1, whose fast-corner figure was not kept).
+Because the clock-to-output arcs hold the latest arrival only, a hold check at the receiving cluster against the fast model is optimistic by up to the spread of the port registers' clock (109.0 ps at the fast corner in pass R2; 175.0 ps in run B4).
 Hold at the cluster ports must therefore be checked flat, with the netlist, the SPEF and ``litija_isc_func.sdc``.
 
 .. list-table:: Model figures in ps, as written in the timing models of run B4 (cluster ports, rising or falling, outputs at the smallest load of their tables, 2.88 fF for the outputs named)

@@ -9,7 +9,7 @@ Port behaviour is defined in "Litija-ISC interface", and the units, floorplan an
 The block is **not signed off**.
 Every figure below names the run that gave it.
 The figures are those of pass R2 (RTL of 0b435f0, flow of 4e5fa14, routed without the post-route ECO stage, sign-off started at 4a4383b), the latest routed design that was signed off, where R2 measured them, and otherwise those of pass D1, its predecessor, as named.
-The hand-off views, the timing model figures and the abstract's read-back are still those of run B4, the first routed design, until R2's views run lands.
+The hand-off views were made and read back from R2's final database; the table of timing model figures below is still that of run B4, the first routed design.
 The views are made again from the final database of each later routed run.
 Figures that rest on the fakeram abstracts (macro timing, power and static drop) are estimates.
 
@@ -56,7 +56,7 @@ The same check also makes damaged copies of the views (a pin removed, renamed or
      - OpenSTA on the netlist, every object found, both clocks at the mode's period, every port named
 
 ASAP7 has one set of extraction rules, so the two SPEF files are the same file.
-On run B4 every view passed its read-back and all thirteen damaged copies failed, as they must (``make views``, with ``readback.txt`` in the views directory listing each result).
+On pass R2, as on run B4, every view passed its read-back and all thirteen damaged copies failed, as they must (``make views``, with ``readback.txt`` in the views directory listing each result); R2's slowest output in the models is ``cluster3_rsp_line[167]``, 952.5 ps slow and 528.6 ps fast at the smallest load.
 
 Outline and orientation
 -----------------------
@@ -385,7 +385,7 @@ The abstract covers every layer from M1 to M9, and the threshold implant layers,
 There it blocks each of the block's own tracks with a strip of the wire width (0.032 um) over the full height and leaves the reserved tracks open.
 A chip wire on a reserved track then lies 0.032 um from the strips on either side, the M7 spacing for wires up to 0.032 um wide.
 A single strip over two tracks would count as wide metal and ask 0.072 um, which the column cannot give.
-The read-back checks that every M7 shape of the layout lies under these strips (15,004 shapes in run B4), so the abstract hides no block metal.
+The read-back checks that every M7 shape of the layout lies under these strips (18,476 shapes in pass R2, 15,004 in run B4), so the abstract hides no block metal.
 The chip's router can use the reserved tracks and nothing else over the block.
 Inside the die, the 2.16 um between the die edge and the core holds no cells, and the chip must place nothing of its own there.
 No further keep-out around the block has been derived.
@@ -416,9 +416,6 @@ These misses stand in the sign-off's pending list, each with the cause and next 
    * - bus plan
      - one return bus net with 21.2 um on M7, off the plan's layers; every stretch within 100 um
      - none at the ports
-   * - netlist latency
-     - the latency run on B4's routed netlist with slow-corner delays misses at 0.943 ns, since fills settle after the output budget's end (run N2)
-     - the fill outputs of clusters 1 to 5 settle up to 62 ps after the budget (B4)
    * - cell count
      - 123,077 placed standard cells against the requirements' 49,000 (the specification's corrected plan: about 125,000 placed)
      - area and leakage above the requirements' figure

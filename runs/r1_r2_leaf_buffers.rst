@@ -271,6 +271,25 @@ The project's own checks then ran on R2's final database in the same ``make sign
    * - clock budgets (extracted, slow corner)
      - fail: clk spread 175.4 ps against 94.3 ps and insertion 637.9 ps against 565.8 ps (all registers 462.4 to 637.9 ps, mean 549.1 ps; port registers 494.7 to 637.9 ps, mean 542.9 ps); fast corner spread 119.2 ps (D1: 145.5 and 615.6 ps at the slow corner)
 
+   * - hand-off views (``make views``)
+     - pass: GDS, abstract, Liberty at the slow and fast corners, SPEF, netlist and both SDC files read back with 1,945 ports each; 18,476 M7 shapes of the layout under the abstract's M7 strips; the slowest output in the models is ``cluster3_rsp_line[167]``, 952.5 ps slow and 528.6 ps fast at the smallest load; 13 of 13 damaged views caught; the pin order equals doc/pin_order.rst
+   * - netlist latency runs (final netlist, slow-corner SDF, 0.943 ns, outputs sampled at 0.493 ns)
+     - pass: every cluster hit 4 and fill 8 cycles (bounds 4 and 9), fill data settled 0.423 to 0.471 ns after the edge (margins 22 to 70 ps); the workload run gives 271.47 Gb/s of hits on every port and 4 fill lines a cycle
+
+Latency on R2's routed netlist (``make netlist-latency``, in the same ``make signoff``; delays at the slow corner from the extracted final database, the clock advanced by the mean register arrival of 522.9 ps)::
+
+    port         hits  hit  misses  reply  fills  fill  hit settle  fill settle  fill margin
+    cluster1     1424    4       8      3      8     8    0.431 ns     0.441 ns     0.052 ns
+    cluster2     1424    4       8      3      8     8    0.396 ns     0.450 ns     0.043 ns
+    cluster3     1424    4       8      3      8     8    0.441 ns     0.471 ns     0.022 ns
+    cluster4     1424    4       8      3      8     8    0.424 ns     0.436 ns     0.057 ns
+    cluster5     1424    4       8      3      8     8    0.416 ns     0.451 ns     0.042 ns
+    cluster6     1424    4       8      3      8     8    0.390 ns     0.423 ns     0.070 ns
+    netlist_latency: PASS
+
+On B4's netlist (run N2) the fills of clusters 1 to 5 settled 16 to 62 ps after the sample point; on R2 every fill settles at least 22 ps before it, in line with R2's output misses falling to 7.
+``make signoff`` ended with 7 of its 9 steps passed: the bus plan and clock budget checks failed, as above.
+
 The leaf move made the tree's spread and its latest register worse on the extracted design (175.4 against 145.5 ps, 637.9 against 615.6 ps), as the placement estimate after the balance had shown (162.4 against 137.0 ps): moved leaves lengthen the wire from the level above, and the balance, judged on a global route, does not bring every branch back.
 So R2 trades tree spread for leaf slew and hold; a balance that times the moved leaves on their routed length is the next step for this class.
 

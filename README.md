@@ -29,16 +29,15 @@ Closed:
 - every bench run passes on the RTL of 0b435f0, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 17 of 20 in control logic;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
 - the bus plan check passes on B4's routed design against the plan as rewritten from it (0 of 14,778 bus nets off their layers; this OpenROAD gives no net a layer range of its own);
-- the hand-off views (GDS, abstract, Liberty at the slow and fast corners, SPEF, netlist, SDC of both modes) are made by `make views` and each is read back and compared with the netlist's ports, with 13 damaged views caught (on B4's final database);
+- the hand-off views (GDS, abstract, Liberty at the slow and fast corners, SPEF, netlist, SDC of both modes) are made by `make views` and each is read back and compared with the netlist's ports, with 13 damaged views caught (on R2's final database, as on B4's);
 - static IR drop at 1.55% on VDD and 1.82% on VSS on R2's routed design (sign-off, an estimate on the fakeram power);
-- on R2's routed design (sign-off): drc, lvs, routing, grid, placement, macros, gate-level runs, equivalence, RTL match, structure, crossings, corners, parasitics, power, ir, sdc, constrained, exceptions, bench, coverage, mutants, size, design, lock and goals pass; the scan shift run (16 chains) and the four-state run pass on R2's final netlist; the floorplan check (0 of 1,657 M7 signal wire positions on reserved tracks) and the SLVT check (3.1%) pass on R2; R2's views and netlist latency runs were running at this commit.
+- on R2's routed design (sign-off): drc, lvs, routing, grid, placement, macros, gate-level runs, equivalence, RTL match, structure, crossings, corners, parasitics, power, ir, sdc, constrained, exceptions, bench, coverage, mutants, size, design, lock and goals pass; the scan shift run (16 chains) and the four-state run pass on R2's final netlist; the floorplan check (0 of 1,657 M7 signal wire positions on reserved tracks) and the SLVT check (3.1%) pass on R2; on R2 the hand-off views are made and read back (13 of 13 damaged views caught), and the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster (hit 4, fill 8, fills settling 22 to 70 ps before the output budget's end).
 
 Open, each with its figure in signoff/pending:
 - setup -85.3 ps at SS (1,093 endpoints; worst `u_fetch5.out_valid_reg` to the way macro's `we_in`), outputs -30.0 ps (7, `cluster3_rsp_line`) and hold -17.0 ps at FF (151 endpoints, from cluster inputs) on R2's routed design without the ECO stage; at global route the misses left were the output gates' enables from `wake_ready` (-56 ps: port wire and the gate's setup time, for which D1's record names an RTL change), and routing cost about 30 ps more;
 - clocks on R2: port registers up to 84.8 ps from their mean (86 of 3,613 over 47.2 ps; u_fetch4's `fill_shown` flags are the latest) and 14 clock pins over the 60 ps slew at TT (worst 112.4 ps);
 - electrical on R2: 152 pins over the slew limit at SS (worst 3.06 ns at `u_coalescer.bank_higher[1][1]_reg/D`), long nets that the ECO stage's repair is meant to buffer; every scan port meets a buffer;
 - the post-route ECO stage has never produced a routed result: on D1 its repairs reached -40.5 ps with hold met (E2), but E2's router was killed for memory, and E3 and E4 stopped in their third pass with DRT-1231 on pins of nets that the repairs had not touched; E4's retry, a whole new route, was lost with the build machine, so the ECO route does not fit in a session unless it ends at its first try (runs/e2_e3_post_route_eco.rst);
-- the latency run on B4's routed netlist misses at 0.943 ns because fills settle after the end of the output budget, and passes at 1.1 ns (run N2); R2's netlist run was running at this commit;
 - the clock tree is over its own budgets: spread 175.4 ps and insertion 637.9 ps on R2's extracted design, against 94.3 and 565.8 ps (D1: 145.5 and 615.6 ps; R2's moved leaves trade spread for leaf slew and hold); tree trials T1 and T2 (gate copies of 16 registers, 60 um repeaters) met the insertion budget at the placement estimate but not the spread, and no pass has used them;
 - the bus plan check fails on R2's routed design on one return bus net with 21.2 um on M7, off the plan's layers; every stretch is within the plan's 100 um (D1 failed on a 104.2 um stretch);
 - the cell count: the specification plans about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size), against the requirements' 49,000; R2 places 123,077.
@@ -49,9 +48,9 @@ Open, each with its figure in signoff/pending:
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV | 943 ps | setup WNS -85.3 ps, 1,093 of 44,862 endpoints, 21.5 ns in all; outputs -30.0 ps (7 of 1,807) | R2, sign-off (without the ECO stage) |
 | hold | met at every corner | WNS -17.0 ps at FF (151 endpoints), -6.9 ps at TT (6), -0.3 ps at SS (1) | R2, sign-off |
-| hit latency | 4 cycles at most | 4; 4 on every cluster of B4's routed netlist at 0.943 ns (slow-corner delays), where fills settle late on clusters 1 to 5; the run passes at 1.1 ns | bench `test=latency`, 0b435f0; N2 |
-| miss latency, farthest cluster, with hits | 9 cycles at most | 8; 8 on every cluster of B4's routed netlist at 0.943 ns, with the late settling above | bench `test=latency`, 0b435f0; N2 |
-| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s | bench `test=workload`, 0b435f0 |
+| hit latency | 4 cycles at most | 4; 4 on every cluster of R2's routed netlist at 0.943 ns with slow-corner delays | bench `test=latency`, 0b435f0; R2, netlist latency run |
+| miss latency, farthest cluster, with hits | 9 cycles at most | 8; 8 on every cluster of R2's routed netlist at 0.943 ns, fills settling 22 to 70 ps before the output budget's end | bench `test=latency`, 0b435f0; R2, netlist latency run |
+| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s, also on R2's routed netlist | bench `test=workload`, 0b435f0; R2, netlist workload run |
 | fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, 0b435f0 |
 | wait of a miss behind its own cluster | at most 7 earlier misses (interface) | fairness run: longest wait 54 cycles (469 before 0b435f0) | bench `test=fairness,miss_order`, 0b435f0 |
 | outline | die area at most 97,486 um2 (locked), 3:1 at 48% | die 536.49 x 181.71 um (97,486 um2), core 3.0000:1, 48.11% at the floorplan | R1, floorplan stage (outline of 1910c0e) |

@@ -60,7 +60,7 @@ Open, each with its figure in signoff/pending:
 | clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 175.4 ps, insertion 637.9 ps at the slow corner, extracted (D1: 145.5 and 615.6 ps); port registers up to 84.8 ps from their mean, 14 clock pins over 60 ps slew at TT | R2, clock report and sign-off |
 | static IR drop | 3% per rail | 1.55% VDD (10.8 mV), 1.82% VSS (12.7 mV), on the fakeram power (estimate) | R2, sign-off |
 | power | | 157.7 mW on the bench workload (estimate) | R2, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open under their pending rows. CI on a clean clone of 5a8e711 with an empty HOME: 9 passed, 0 failed (about 16 minutes) | R2, sign-off; CI |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open under their pending rows. CI on a clean clone of d93e65e with an empty HOME: 9 passed, 0 failed (about 17 minutes) | R2, sign-off; CI |
 
 Figures that include the SRAMs rest on the typical-only fakeram abstracts and are estimates.
 The runs are recorded in runs/index.rst.

@@ -370,10 +370,10 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - r1_r2_leaf_buffers.rst
    * - R2
      - 4e5fa14 (R1's placement, leaf buffers moved)
-     - final database and GDS, without the ECO stage
-     - -85.3 (final report; -56.1 at global route)
+     - final database, GDS, views and sign-off (SIGNOFF OPEN, 25 passed), without the ECO stage
+     - -85.3 (final report and sign-off; -56.1 at global route)
      - -21,558
-     - -16.6 (final report)
+     - -16.6 (final report); -17.0 (sign-off)
      - 0
      - 0 after detailed routing
      - 49,464 with macros (global route)

@@ -187,10 +187,12 @@ $(BE)/5_3_eco_repair.odb: $(BE)/5_3_eco_repair.stamp | $(BE)/5_2_drt.odb
 # D1 peaked at 46.0 GB of the machine's 47.
 export ECO_ROUTE_THREADS := 8
 export ECO_ROUTE_RETRIES := 3
-# Pins that a route of this repaired database found without an access point
-# (DRT-1231), whose nets' wires the route destroys before it starts: run E3's
-# third pass stopped on this one, two hours in (runs/e2_e3_post_route_eco.rst).
-export ECO_ROUTE_PRE_RIP ?= u_fetch6.skid_line\[244\]_reg/SI
+# Pins that a route of a repaired database found without an access point
+# (DRT-1231), whose nets' wires the route destroys before it starts. They
+# belong to one routed database: runs E3 and E4 on D1's named
+# u_fetch6.skid_line\[244\]_reg/SI and u_fetch5.g_entry\[4\].mask\[11\]_reg/SE
+# (runs/e2_e3_post_route_eco.rst). R2's routed database has no such pin yet.
+export ECO_ROUTE_PRE_RIP ?=
 $(BE)/5_3_eco.stamp: $(BE)/5_3_eco_repair.stamp FORCE
 	$(call stamp,$< $(BE_FLOW)/eco_route.tcl $(BE_FLOW)/eco_report.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(DRT_END_ITERATION) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_RETRIES) $(ECO_ROUTE_PRE_RIP))
 $(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_3_eco_repair.odb

@@ -21,7 +21,8 @@ proc net_of_pin {block pin} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: the pin $pin has no net" }
   return [$iterm getNet]
 }
-foreach pin [split [string trim $::env(ECO_ROUTE_PRE_RIP)]] {
+set pre_rip [expr {[info exists ::env(ECO_ROUTE_PRE_RIP)] ? $::env(ECO_ROUTE_PRE_RIP) : ""}]
+foreach pin [split [string trim $pre_rip]] {
   if {$pin eq ""} { continue }
   set net [net_of_pin $block $pin]
   set wire [$net getWire]

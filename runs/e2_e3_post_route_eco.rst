@@ -1,5 +1,5 @@
-E2 to E4: the ECO stage on D1's routed design
-=============================================
+E2 to E5: the ECO stage on D1's and R2's routed designs
+=======================================================
 
 Runs E2 and E3 take the routed database of pass D1 (``5_2_drt.odb``: RTL of 0b435f0, C2's placement, flow of 6870e8f, routed clean in 13 passes) through the post-route ECO stage, which had not yet run to its end on any design.
 The back end below the ECO stage is D1's, unchanged; every make ran with D1's placement stamp, so that no earlier stage was built again.
@@ -328,10 +328,50 @@ What E4 shows:
 - each stop costs a whole new route of about two and a half hours at 8 threads, so this ECO route does not fit in a session unless it ends at its first try;
 - no ECO result has been routed in E1 to E4.
 
-Open after E4
+E5: the ECO repairs on R2
+-------------------------
+
+E5 ran the ECO stage's repairs (``5_3_eco_repair``, flow of 58bd433, 11 threads) on pass R2's routed database (runs/r1_r2_leaf_buffers.rst), to see where the repairs stand on the new tree before a route is tried.
+Its lines (slow corner for setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2 routed (extracted)
+     - after ``repair_design``
+     - after the stretch step
+   * - setup WNS at SS (ps), TNS (ns)
+     - -85.3, -21.6
+     - -85.3, -20.3
+     - -85.3, -26.3
+   * - hold WNS at SS / FF (ps)
+     - -0.3 / -16.6
+     - -13.1 / -21.2
+     - -13.1 / -21.2
+   * - failing setup / hold endpoints
+     - 1,100 / 151
+     - 1,056 / 153
+     - 1,306 / 151
+   * - slew violations
+     - 152
+     - 26
+     - 26
+
+The stretch step buffered 68 nets, and it again cost setup (TNS -20.3 to -26.3 ns, 250 more failing endpoints).
+The setup repair reached -48.6 ps (TNS -1.76 ns) after 650 iterations, its worst endpoint the enable of ``u_fetch3.u_gate_skid.u_icg`` from a late port input, when the resizer's incremental global route stopped the stage::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (840, 219) usage=65535 limit=3300
+    Error: eco.tcl, 146 GRT-0228
+
+The usage of 65,535 is the largest 16-bit count, so the router's edge counter ran over on one edge during the repair's own rerouting.
+This is a fault in the repair's incremental global route, not a congested design (R2's global route had no overflow); it has not been looked into further, and E5 left no repaired database.
+
+Open after E5
 -------------
 
-- No ECO result is routed, so D1's sign-off (without the ECO stage) stays the latest, and every class that it leaves open stays open.
+- No ECO result is routed, so R2's sign-off (without the ECO stage) is the latest, and every class that it leaves open stays open.
+- The repairs' incremental global route stopped with GRT-0228 (an edge count of 65,535) on R2 (E5).
 - The ECO stage's route: E4 met a second pin without access after the first was handled, so the retry alone does not make the route end within a session; a route whose first pass does not work over the whole die would make the stage affordable, and none has been found in this OpenROAD.
 - The stretch step costs the ``wake_ready`` enables about 20 ps; it should take only the planned buses' nets, or the enables need the RTL change named in D1's record first.
 - The clock step: run through detailed routing with the tree's rules handled.

@@ -378,3 +378,13 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - 0 after detailed routing
      - 49,464 with macros (global route)
      - r1_r2_leaf_buffers.rst
+   * - E5
+     - 58bd433 (R2's routed database)
+     - ECO repairs; stopped in the setup repair by GRT-0228 in the resizer's incremental global route
+     - -48.6 (setup repair's last line)
+     - -1,757
+     - -21.2 (after the stretch step)
+     - GRT-0228 on one edge
+     - not reached
+     - not reported
+     - e2_e3_post_route_eco.rst

@@ -37,7 +37,7 @@ Open, each with its figure in signoff/pending:
 - setup -85.3 ps at SS (1,093 endpoints; worst `u_fetch5.out_valid_reg` to the way macro's `we_in`), outputs -30.0 ps (7, `cluster3_rsp_line`) and hold -17.0 ps at FF (151 endpoints, from cluster inputs) on R2's routed design without the ECO stage; at global route the misses left were the output gates' enables from `wake_ready` (-56 ps: port wire and the gate's setup time, for which D1's record names an RTL change), and routing cost about 30 ps more;
 - clocks on R2: port registers up to 84.8 ps from their mean (86 of 3,613 over 47.2 ps; u_fetch4's `fill_shown` flags are the latest) and 14 clock pins over the 60 ps slew at TT (worst 112.4 ps);
 - electrical on R2: 152 pins over the slew limit at SS (worst 3.06 ns at `u_coalescer.bank_higher[1][1]_reg/D`), long nets that the ECO stage's repair is meant to buffer; every scan port meets a buffer;
-- the post-route ECO stage has never produced a routed result: on D1 its repairs reached -40.5 ps with hold met (E2), but E2's router was killed for memory, and E3 and E4 stopped in their third pass with DRT-1231 on pins of nets that the repairs had not touched; E4's retry, a whole new route, was lost with the build machine, so the ECO route does not fit in a session unless it ends at its first try (runs/e2_e3_post_route_eco.rst);
+- the post-route ECO stage has never produced a routed result: on D1 its repairs reached -40.5 ps with hold met (E2), but E2's router was killed for memory, and E3 and E4 stopped in their third pass with DRT-1231 on pins of nets that the repairs had not touched; E4's retry, a whole new route, was lost with the build machine, so the ECO route does not fit in a session unless it ends at its first try; on R2 (E5) the repairs reached -48.6 ps before the resizer's incremental global route stopped with GRT-0228 (runs/e2_e3_post_route_eco.rst);
 - the clock tree is over its own budgets: spread 175.4 ps and insertion 637.9 ps on R2's extracted design, against 94.3 and 565.8 ps (D1: 145.5 and 615.6 ps; R2's moved leaves trade spread for leaf slew and hold); tree trials T1 and T2 (gate copies of 16 registers, 60 um repeaters) met the insertion budget at the placement estimate but not the spread, and no pass has used them;
 - the bus plan check fails on R2's routed design on one return bus net with 21.2 um on M7, off the plan's layers; every stretch is within the plan's 100 um (D1 failed on a 104.2 um stretch);
 - the cell count: the specification plans about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size), against the requirements' 49,000; R2 places 123,077.

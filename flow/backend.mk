@@ -200,10 +200,12 @@ $(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_3_eco_repair.odb
 	  ECO_ROUTE_LOG=$(BE)/logs/5_3_eco.log \
 	  $(OPENROAD) -threads $(ECO_ROUTE_THREADS) -no_init -exit $(BE_FLOW)/eco_route.tcl)
 
-# ECO_STAGE=0 takes the routed design to fill without the ECO stage, so that
-# a pass can be measured at sign-off as routed. The copy is made every time,
-# since the two choices leave the same file behind.
-ECO_STAGE ?= 1
+# ECO_STAGE=0, the default, takes the routed design to fill without the ECO
+# stage: in runs E1 to E5 the stage has not once given a routed result (E2
+# killed for memory, E3 and E4 stopped by DRT-1231, E5 by GRT-0228 in its
+# setup repair; runs/e2_e3_post_route_eco.rst). ECO_STAGE=1 runs it. The copy
+# is made every time, since the two choices leave the same file behind.
+ECO_STAGE ?= 0
 ROUTE_STAGE := $(if $(filter 0,$(ECO_STAGE)),5_2_drt,5_3_eco)
 $(BE)/5_route.odb: $(BE)/$(ROUTE_STAGE).odb FORCE
 	cp $< $@

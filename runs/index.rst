@@ -4,6 +4,7 @@ Runs
 Every figure below names its run, and each run that decided something has a record beside this table.
 Slack is in ps at the slow corner, hold at the fast corner, and area in um2 as each run reported it: standard cells alone after synthesis and placement repair, cells and macros where it says so.
 Figures that include a macro rest on the typical-only fakeram views and are estimates.
+The attempts on each target that sign-off still misses are gathered in closure_attempts.rst.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +389,13 @@ Figures that include a macro rest on the typical-only fakeram views and are esti
      - not reached
      - not reported
      - e2_e3_post_route_eco.rst
+   * - G1
+     - 8fa99f1 with the estimate's M2 to M7 capacitance raised by 15% (not on main; R2's tree)
+     - global route; stopped in its hold repair for memory
+     - -88.4 (setup repair's last line, raised estimate)
+     - -3,853
+     - -31.1 (hold repair's last line)
+     - not reached
+     - not reached
+     - not reported
+     - g1_estimate_correlation.rst

@@ -1,0 +1,483 @@
+Attempts on the open sign-off targets
+=====================================
+
+Pass R2's sign-off (RTL of 0b435f0, flow of 4e5fa14, routed without the ECO stage) leaves eight targets of the block open.
+For each of them this record gives the bar, the best figure and every attempt that a run record in this folder describes, with its cause, what it gave and the record that holds the detail.
+
+An attempt is a change that was run for a reason that a record states.
+Runs that only measured are named in the text and get no row.
+The post-route ECO runs E1 to E5 repaired routed designs, and none of them finished a route, so none gave a routed result.
+Their figures are the stage's log lines before routing, with the changed nets timed on the global router's estimate.
+Where a record gives no figure, the table says "not measured".
+
+Setup slack is in ps at the slow corner (SS, 0.63 V, 100 C, with OCV), and hold slack at the corner named.
+Sign-off figures come from ``signoff run`` in ``make signoff`` on the routed design with extracted parasitics.
+Setup and hold figures over the whole design include paths at the SRAM macros, which are timed on the typical-only fakeram abstracts, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bar
+     - best figure
+     - attempts recorded
+   * - setup at SS, outputs included
+     - slack of 0 or more at 943 ps with 28 ps of setup uncertainty
+     - -85.3 ps over 1,093 endpoints, outputs -30.0 ps over 7 (R2, sign-off, estimates)
+     - 19, of which B4, D1 and R2 reached sign-off
+   * - hold at FF, TT and SS
+     - met at every corner
+     - -17.0 ps at FF, -6.9 ps at TT, -0.3 ps at SS (R2, sign-off, estimates)
+     - 12, of which B4, D1 and R2 reached sign-off
+   * - port-register skew of ``clk``
+     - 47.2 ps from the port registers' mean arrival
+     - 84.8 ps, 86 of 3,613 over (R2, sign-off). D1 read 67.8 ps, 58 over
+     - 6
+   * - clock slew at TT
+     - 60 ps
+     - 14 pins over, worst 112.4 ps (R2, sign-off)
+     - 4
+   * - signal slew at SS
+     - 0.32 ns
+     - 152 pins over, worst 3.061 ns (R2, sign-off)
+     - two distinct changes (D1, and the ECO repair of E1 to E5), of which only D1's was routed
+   * - clock tree budgets
+     - spread 94.3 ps, insertion 565.8 ps at SS
+     - 175.4 and 637.9 ps (R2, extracted). D1 read 145.5 and 615.6 ps
+     - 9
+   * - bus nets on their planned layers
+     - no bus net more than 20 um off its bus's layers
+     - one return bus net with 21.2 um on M7 (R2)
+     - none on the layers, one change on the stretch limit in two runs
+   * - cell count
+     - about 49,000 (requirements), about 99,000 synthesised and 125,000 placed (specification)
+     - 123,077 placed (R2, sign-off), 98,649 synthesised (S2)
+     - two, both in S1
+
+Setup at the slow corner
+------------------------
+
+The core clock is 943 ps at SS with 28 ps of setup uncertainty, and the cluster ports have 400 ps of input delay and 450 ps of output delay.
+Slack must be 0 or more.
+
+R2's sign-off reads -85.3 ps over 1,093 of 44,862 endpoints (-21.5 ns in all), worst from ``u_fetch5.out_valid_reg`` to ``u_fetch5.u_way1.u_macro/we_in``.
+That path ends at a fakeram macro, so the figure is an estimate.
+The outputs read -30.0 ps over 7 of 1,807 endpoints (``u_fetch3.out_data[171]_reg`` to ``cluster3_rsp_line[171]``).
+The first routed figures, B4's, were -232.9 ps and -117.9 ps at the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - P2
+     - Fanout and wire length limits in placement repair (3e59285). In P1 the repair had buffered the 19,157 loads of ``scan_en`` as one chain of about fifty buffers.
+     - Placed WNS -4,122.5 ps (P1) to -808.8 ps (P2). Port out -162.6 ps (P1) to -158.7 ps (P2).
+     - p1_first_placement.rst
+   * - P3
+     - Port decisions worked out ahead of the ready inputs, arbitration decisions registered a cycle ahead, a copy of the command line and op for each fetch unit, and the tag macros moved to the channel mouth (90eff4b). P2's port inputs passed about 22 gate levels after their input delay, and one store control register drove all six fetch units (2,636 failing paths at 6be8e2b).
+     - Placed WNS -808.8 ps (P2), -731.9 ps (6be8e2b), -371.8 ps (P3). Port out -158.7 ps (P2) to -22.3 ps (P3).
+     - p3_command_copies_and_tag_move.rst
+   * - P4
+     - Setup repair after design repair at placement (``repair_timing -setup``, b740566), with SLVT allowed in it alone. The flow had no setup repair.
+     - Placed WNS -371.8 ps (P3) to -63.5 ps (P4), TNS -447,796 ps to -4,822 ps, failing endpoints 4,183 to 377. The repair reached -27.0 ps and legalisation took back 36 ps.
+     - p4_setup_repair.rst
+   * - P5
+     - The output register's line compare and pseudo-LRU bit registered for both tag-word candidates, a command line copy in each unit and the command owner registered (2cb7a55). P4's worst paths ran through these decisions.
+     - Placed WNS -63.5 ps (P4) to -56.4 ps (P5), TNS -4,822 ps to -19,973 ps, failing endpoints 377 to 1,085.
+     - p5_registered_fill_write.rst
+   * - P6a to P6c
+     - Decisions registered at their source, one failing family at a time (aee7e3c, 006c913, 29a2cc0), each new register with an assertion against the value it replaces. P5's worst families were the command line copy into the miss table, the entries into the ``rsp_line`` selects and the coalescer's station heads.
+     - Placed WNS -56.4 ps (P5), -38.9 ps (P6a), -31.2 ps (P6b), -12.0 ps (P6c), inside the placement bound of -47 ps. The repeat at 708c445 gave -27.9 ps (P6), which is the spread between repair runs.
+     - p6_registered_decisions.rst
+   * - B2 route
+     - Clocks made propagated before each stage's estimate (e3f003c), macro branches tapped five levels up, and the gates released for the repair after global route. B2's first tree read -46.6 ps after repair and -320.3 ps at global route, since every stage after the tree had timed clock nets without wires.
+     - -91.7 ps after the tree's repairs and -231.9 ps after the repairs at global route (TNS -144,924 ps). HB4 hold cells of 113 to 119 ps at SS on paths with little setup slack made the loss. Detailed routing was stopped in its second pass, so there is no sign-off figure.
+     - b2_first_full_pass.rst
+   * - B2 tree
+     - Trial: every clock gate with more than 24 registers copied (599 copies of 104 gates) and legalised beside its registers. A gate's enable loses 150 to 215 ps to the gate's early clock.
+     - -556 ps after the tree, and the repair made no progress in 15 minutes. Stopped, not measured further.
+     - b2_first_full_pass.rst
+   * - B3 tree
+     - ``rsp_ready`` and ``wake_ready`` moved from the reply and output gates' enables to a select at their flops' data (101dd98), 5,381 more cells. B2's worst path after every repair was the reply gate's enable from ``rsp_ready``.
+     - Placement -29.0 ps (P7) to -62.9 ps (P8). After the tree's repairs -91.7 ps (B2 tree) to -186.1 ps (B3 tree), with the worst paths moved to the miss-table gate enables. Worse at every stage and taken back (ea2336b).
+     - b3_port_ready_at_data.rst
+   * - B4
+     - Hold repaired with plain buffers after global route (8026027), because B2's HB4 cells cost setup.
+     - The setup repair at global route ended at -114.6 ps (1,626 endpoints), against -231.9 ps (B2 route). The hold repair was stopped to fit the session and detailed routing took the unrepaired global route, so sign-off read -232.9 ps (3,207 of 44,278 endpoints) and -117.9 ps at the outputs (201 of 1,807). The tree, balanced on placement parasitics, had come apart at global route.
+     - b4_routed.rst
+   * - E1
+     - ECO stage on B4's routed design: extraction, ``repair_design``, setup and hold repair on the extracted wires, then the changed nets routed again. B4 carried no repair at global route.
+     - -232.9 ps (B4) to -201.4 ps after ``repair_design`` and -87.5 ps after setup repair (TNS -183.4 ns to -2.9 ns). Routing was stopped in its first pass in both runs, so there is no routed result.
+     - e1_post_route_eco.rst
+   * - C2
+     - Tree balanced on a global route (f86f365), a tree buffer beside each clock port pin, and a power grid for the tag macros (5a85ed4). B4's branches came apart once routed (spread 87 ps placed, 210 ps extracted), and u_fetch4's late output gate set the worst paths.
+     - At global route before its repairs -341.2 ps (C2) against -172.6 ps (B4 route), and -131.0 ps over 15 endpoints after setup repair, worst the reply gate's enable from ``rsp_ready``. Not routed.
+     - c2_tree_on_global_route.rst
+   * - D1
+     - Every gate over 48 registers split into copies that clock about 43 registers lying together (49 gates, 269 copies), every gate an ICGx4, and the balance moved after the repair on placement parasitics. C2's misses after repair were gate enables from late port inputs, with the gate clocked up to 373 ps before its registers.
+     - -60.6 ps after the repairs at global route (C2: -131.0 ps). Sign-off -89.1 ps over 881 endpoints and -59.4 ps at the outputs (22), against -232.9 ps and -117.9 ps (B4).
+     - d1_split_gates.rst
+   * - E2
+     - ECO stage of 06c3c6d on D1's routed design, with the repairs and detailed routing in one session.
+     - -89.1 ps (D1) to -40.5 ps after setup repair (TNS -17.4 ns to -0.20 ns, 13 endpoints), worst the enable of ``u_fetch1.u_gate_skid.u_icg_part5``. The router was killed for memory (49.0 GB) ten minutes into its first pass, so there is no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E3
+     - The ECO stage split into two make stages, the route in a separate session at 8 threads, and a stretch step for the bus plan. E2's router had run out of memory in the repairs' session.
+     - -60.0 ps after setup repair, and -46.5 ps with every net on its global route. The stretch step cost the ``wake_ready`` enables about 20 ps against E2. The route stopped in its third pass with DRT-1231 on ``u_fetch6.skid_line[244]_reg/SI``, so there is no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E3b
+     - E3's repaired database routed again with the route stage of d3d3fd9, which retries after DRT-1231.
+     - The first pass repeated E3's counts, and the run was stopped at 80% of that pass. Not measured, no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E4
+     - E3's repaired database routed after the wires of the net that stopped E3 were destroyed (``ECO_ROUTE_PRE_RIP``, ea4d5af).
+     - Stopped in its third pass with DRT-1231 on ``u_fetch5.g_entry[4].mask[11]_reg/SE``. The retry routed from the first pass again and was lost with the build machine in the retry's third pass. Not measured, no routed result.
+     - e2_e3_post_route_eco.rst
+   * - R2
+     - Every register leaf buffer more than 10 um (``LEAF_MOVE_DISTANCE``) from the middle of its registers moved to that middle (4e5fa14). The cause was D1's hold and clock slew misses, and setup moved with them.
+     - -56.1 ps after the repairs at global route, against -121.9 ps (R1) and -60.6 ps (D1). Sign-off -85.3 ps over 1,093 endpoints and -30.0 ps at the outputs (7), against -89.1 ps and -59.4 ps (D1).
+     - r1_r2_leaf_buffers.rst
+   * - E5
+     - ECO repairs of 58bd433 on R2's routed design, to see where the repairs stand on the new tree before a route is tried.
+     - -85.3 ps (R2) to -48.6 ps (TNS -1.76 ns) after 650 iterations of setup repair, worst the enable of ``u_fetch3.u_gate_skid.u_icg``. GRT-0228 in the resizer's incremental global route then stopped the stage, so there is no repaired database and no routed result.
+     - e2_e3_post_route_eco.rst
+   * - G1
+     - The global-route stage on R2's tree with the estimate's capacitance on M2 to M7 raised by 15%. On R2's routed netlist, 856 of the 1,016 failing endpoints among the 3,000 worst passed on the global-route estimate, because long nets carried 15% more capacitance once routed.
+     - Before the repairs -328.1 ps (R2: -313.7 ps), after setup repair -88.4 ps over 275 endpoints on the raised estimate (R2: -55.4 ps over 340 on the platform's). The hold repair inserted 1,608 buffers without ending and was stopped for memory. Not routed.
+     - g1_estimate_correlation.rst
+
+At R2's global route the setup repair ended at -55.1 ps on an output gate's enable from ``wake_ready``, the class in which D1 measured about 130 ps of port wire and 63 ps of ICGx4 setup time, and routing then cost R2 about 30 ps more on the macro input paths.
+The fix named in D1's record is an RTL change that opens the output gate for either outcome and lets a hold select at the register's input take the port's decision (B3 tree tried a change of this kind on both ready inputs before the gates were split, and it was taken back).
+A setup repair after the hold repair, limited so as not to break hold, is named in R2's record and has not been tried.
+
+Hold
+----
+
+Hold must be met at FF, TT and SS.
+R2's sign-off reads -17.0 ps at FF over 151 of 43,834 endpoints (worst ``cluster4_req_thread[3]`` to ``u_fetch4.lookup_thread[3]_reg/D``), -6.9 ps at TT (6 endpoints) and -0.3 ps at SS (1).
+D1 met hold at SS and read -38.5 ps at FF and -21.9 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - B1
+     - Hold repair after a trial tree on P2's placement, with a 25 ps margin. About 10,000 endpoints failed at the fast corner, 7,350 scan inputs and 2,664 SRAM write-data pins whose 50 ps hold time comes from the fakeram abstract (an estimate).
+     - Stopped with RSZ-0060 after 22,874 hold buffers. -94 ps after the repair (worst path only) and -151 ps at global route.
+     - b1_trial_clock_tree_and_global_route.rst
+   * - B2 route
+     - Clocks made propagated before each stage's estimate (e3f003c). B2's first tree read hold met after repair and -262.5 ps at the fast corner at global route, since the repairs had timed clock nets without wires.
+     - -3.6 ps after the tree's repairs, -99.5 ps at global route and -15.5 ps after its repair. The HB4 cells that mended hold cost setup (-231.9 ps).
+     - b2_first_full_pass.rst
+   * - B4
+     - Hold repaired with plain buffers after global route (8026027), since the HB4 cells of B2 cost setup.
+     - At FF -110.5 ps when the repair started and -82.0 ps after about 35 minutes, when it was stopped to fit the session. Routed without it, sign-off read -84.4 ps at FF (642 endpoints), -66.9 ps at TT (373) and -40.6 ps at SS (257). The worst path captures behind the late branch of ``u_fetch4.u_gate_out``.
+     - b4_routed.rst
+   * - E1
+     - ECO hold repair with buffers alone on B4's extracted design.
+     - FF -84.4 ps (B4) to -47.5 ps and SS -40.6 ps to -12.0 ps. The repair ended with RSZ-0064 at 305 endpoints, TT was not timed, and there is no routed result.
+     - e1_post_route_eco.rst
+   * - C2
+     - Tree balanced on a global route (f86f365), because B4's tree came apart at global route and set its worst hold paths.
+     - +7.9 ps at SS and +5.0 ps at FF after the tree's repairs (1,045 hold buffers). At global route before repair -165.2 ps at SS and -172.8 ps at FF, against -111.7 ps at FF (B4 route), and the repair stood at -159 ps when the record was written. Not routed.
+     - c2_tree_on_global_route.rst
+   * - D1
+     - Split clock gates, and the balance judged on the global route that the repairs then use.
+     - At global route -51.2 ps at SS and -77.6 ps at FF before repair, +10.0 ps and -29.7 ps after it (109 hold buffers). Sign-off -38.5 ps at FF (80 endpoints), -21.9 ps at TT (5) and met at SS, against -84.4, -66.9 and -40.6 ps (B4).
+     - d1_split_gates.rst
+   * - E2
+     - ECO hold repair on D1's extracted design.
+     - -52.5 ps at SS and -49.5 ps at FF (D1, as the stage timed it) to +11.9 ps and +5.0 ps, with no failing hold endpoint before routing. The router was killed for memory, so there is no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E3
+     - The same repairs with the stretch step, and the route in a separate session.
+     - +11.9 ps at SS and +5.0 ps at FF after hold repair, and +10.0 ps and -15.9 ps with every net on its global route. The route stopped with DRT-1231, so there is no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E3b
+     - E3's repaired database routed again with the DRT-1231 retry.
+     - Stopped in its first pass. Not measured, no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E4
+     - E3's repaired database routed after destroying the wires of the net that stopped E3.
+     - Stopped again with DRT-1231, and the retry was lost with the build machine. Not measured, no routed result.
+     - e2_e3_post_route_eco.rst
+   * - R2
+     - Leaf buffers moved to the middle of their registers (4e5fa14). D1's worst hold paths sat behind a leaf buffer 40 to 54 um from all twelve of its registers.
+     - At global route before repair -41.4 ps at FF (TNS -6.4 ns) against -67.9 ps (R1, TNS -13.3 ns), and 561 hold buffers against 880 (R1). Sign-off -17.0 ps at FF (151), -6.9 ps at TT (6) and -0.3 ps at SS (1), against -38.5 ps, -21.9 ps and met (D1).
+     - r1_r2_leaf_buffers.rst
+   * - E5
+     - ECO repairs on R2's routed design.
+     - After ``repair_design`` -13.1 ps at SS and -21.2 ps at FF, against -0.3 ps and -16.6 ps on R2's extracted design. GRT-0228 stopped the stage in setup repair, before the hold repair ran. No routed result.
+     - e2_e3_post_route_eco.rst
+
+The worst FF path on R2 starts at a cluster input, whose hold margin at the port is the constraints' minimum input delay of 0, and a hold repair late in the flow can cost setup (65 ps in R1).
+The records name the ECO stage's hold repair on the extracted design as the fix. It met hold before routing on D1 (E2, E3), but no ECO result has been routed.
+
+Port-register skew
+------------------
+
+Every port register of ``clk`` must lie within 47.2 ps of the port registers' mean clock arrival at SS.
+R2's sign-off puts 86 of 3,613 port registers over, the worst 84.8 ps from the mean (``u_fetch4.g_line_select[10].fill_shown_reg`` at 600.1 ps against 515.2 ps), with 74.0 ps at TT and 67.3 ps at FF.
+D1's sign-off was closer at 67.8 ps with 58 over, but its build folder was not kept.
+The first sign-off figure was B4's, 122.8 ps with 381 of 3,617 over, on a tree balanced on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - B1
+     - Every branch of a trial tree balanced to the latest one. The stock tree builder left 245 ps of spread over the 8,178 registers on cluster port paths.
+     - 59 ps at SS and 36 ps at FF. B2 later found that these stages had timed clock nets without wires, so the figure is not comparable.
+     - b1_trial_clock_tree_and_global_route.rst
+   * - B2 tree
+     - Clocks made propagated before every estimate (e3f003c), and the macro branches tapped five levels up and delayed like a gated branch.
+     - Clock report on the repaired tree at placement parasitics: port registers at FF spread over 87.6 ps (3,600 registers). No sign-off figure.
+     - b2_first_full_pass.rst
+   * - C2
+     - Tree balanced on a global route (f86f365), with a tree buffer beside the clock port pin. B4's tree came apart once routed.
+     - The balance left the branch means between about 640 and 729 ps on its own route, and the stage's route put them at 582.3 to 874.7 ps after the repair had moved cells and cloned a gate. Not routed, port skew not measured.
+     - c2_tree_on_global_route.rst
+   * - D1
+     - Split clock gates, the balance after the repair on placement parasitics, and no gate cloning in setup repair (b0e3d5c).
+     - Branch means 516.3 to 625.5 ps at the stage's global route. Sign-off 67.8 ps with 58 of 3,616 over, against 122.8 ps and 381 (B4).
+     - d1_split_gates.rst
+   * - T2
+     - Tree stage through the balance on C2's placement with gate copies of 16 registers that have no tree of their own and 60 um between tree buffers (not on main). T1 had named this tree for the clock classes.
+     - Port registers up to 70.0 ps from their mean after the balance at the placement estimate, against 45.9 ps (D1, same estimate). 348 of 1,019 branches stayed late. Not in a pass.
+     - e2_e3_post_route_eco.rst
+   * - R2
+     - Leaf buffers moved to the middle of their registers (4e5fa14), for clock slew and hold.
+     - Port registers after the balance at the placement estimate spread over 125.6 ps against 137.0 ps (R1). Sign-off 84.8 ps with 86 over, against 67.8 ps and 58 (D1).
+     - r1_r2_leaf_buffers.rst
+
+The latest port registers on R2 are u_fetch4's ``fill_shown`` flags, about 85 ps after the mean, which R2's record reads as a balance fault.
+The balance evens branch means only, on a global-route estimate, and the moved leaves lengthen the wire from the level above. The next step named is a balance that times the moved leaves on their routed length.
+
+Clock slew at TT
+----------------
+
+No register clock pin may see more than 60 ps of slew at TT.
+R2's sign-off finds 14 of 20,069 pins over, worst 112.4 ps at ``u_fetch4.reply_thread[0]_reg/CLK``.
+B4's sign-off found 102 pins over, worst 132.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - C2
+     - A tree buffer beside each clock port pin (9d3082d), since in B4 the port wire cost 60 ps and a 148 ps slew. After C2, every clock gate an ICGx4.
+     - Rebuilt on C2's placement, the reply gate of u_fetch3 drove its branch root with a 45 ps slew in 47 ps, instead of 148 ps and 81 ps. C2 was not routed, so the slew at sign-off was not measured.
+     - c2_tree_on_global_route.rst
+   * - D1
+     - C2's changes in a routed pass, with the split clock gates (made for setup).
+     - Sign-off 382 pins over, worst 163.2 ps, against 102 and 132.0 ps (B4). The split gates' branches are shallow, and some of their leaf buffers stand far from their registers.
+     - d1_split_gates.rst
+   * - E3
+     - Tries 1 to 4 with the ECO clock step (``flow/eco_clock.tcl``) on D1's routed design: leaf buffers moved and some made BUFx24, early branches delayed and late leaves tapped higher.
+     - Try 2 moved 157 leaf buffers and made 29 BUFx24, then ``repair_design`` ran 20 minutes in its first iteration. Try 4 stalled in the maze routing of the touched tree nets. Both were stopped and the step is off (``ECO_CLOCK`` = 0). Not measured.
+     - e2_e3_post_route_eco.rst
+   * - R2
+     - Every register leaf buffer more than 10 um from the middle of its registers moved to that middle before the long branches are repeated (4e5fa14). On R1's tree 257 of 1,890 such buffers stood up to 94.8 um away.
+     - Register clock pins over 60 ps at SS after the balance, placement estimate: 340 (R1) to 24 (R2), 99th percentile 81.6 ps to 27.8 ps. Sign-off at TT 14 pins over, worst 112.4 ps, against 382 and 163.2 ps (D1).
+     - r1_r2_leaf_buffers.rst
+
+The pins left are leaves whose registers lie far apart (u_fetch4's reply and skid thread registers), where the middle is near none of them, and registers on nets that drive tree buffers too, which the move leaves alone.
+No record names a fix for these leaves beyond the next tree named after T1 (gate copies of about 16 registers driving them directly, repeaters about 60 um apart), which no pass has used.
+
+Signal slew
+-----------
+
+Signal pins must stay within 0.32 ns of slew at SS.
+R2's sign-off finds 152 pins over at SS, worst 3.061 ns at ``u_coalescer.bank_higher[1][1]_reg/D``, and 27 at TT and FF.
+R2 made no change aimed at these pins. B4's sign-off found 387 at SS, worst 2.458 ns, and 12 scan ports that met logic with no buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - C2
+     - A buffer beside every scan port that met a flop directly (26, 9d3082d, not kept since ddbc4a2), with the restitch stage giving the scan ports their buffers. B4 had 12 of 32 scan ports without one.
+     - 0 scan ports without a buffer at D1's sign-off, and the port buffer item has passed since. The slew misses are a separate item.
+     - c2_tree_on_global_route.rst
+   * - D1
+     - The repair at global route run to its end (211 buffers on 124 nets with slew violations). B4's slew misses were long nets that its skipped repair would have buffered.
+     - Sign-off 204 pins over at SS, worst 3.189 ns, and 32 at TT and FF, against 387 and 2.458 ns (B4).
+     - d1_split_gates.rst
+   * - E1
+     - ECO ``repair_design`` with a 10% margin on B4's extracted design.
+     - Slew violations 387 (B4) to 26, and 30 after the setup and hold repairs. No routed result.
+     - e1_post_route_eco.rst
+   * - E2
+     - ECO repairs on D1's extracted design.
+     - 204 (D1) to 26. The router was killed for memory, so there is no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E3
+     - ECO repairs on D1's extracted design, with the route in a separate session.
+     - 204 (D1) to 26. The route stopped with DRT-1231, so there is no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E3b
+     - E3's repaired database routed again with the DRT-1231 retry.
+     - Not measured, no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E4
+     - E3's repaired database routed after destroying the wires of the net that stopped E3.
+     - Not measured, no routed result.
+     - e2_e3_post_route_eco.rst
+   * - E5
+     - ECO repairs on R2's extracted design.
+     - 152 (R2) to 26 after ``repair_design``. GRT-0228 stopped the stage in setup repair, so there is no repaired database.
+     - e2_e3_post_route_eco.rst
+
+Two distinct changes are recorded against the slew misses themselves: the repair at global route (D1) and the ECO stage's repair (E1 to E5).
+Only the first has a routed result, and the ECO rows are one change run on three designs.
+The pins left are long nets that the repair at global route leaves. The fix named is the ECO stage, which needs a route that ends within a session, and a route whose first pass does not work over the whole die would make it affordable, but none has been found in this OpenROAD (E5).
+
+Clock tree budgets
+------------------
+
+The spread of ``clk`` over all registers is budgeted at 94.3 ps and its latest arrival at 565.8 ps at SS, a tenth and 60% of the period ("Litija-ISC specification", Clocks, resets and test), and ``make clock_report`` holds the extracted design to both.
+R2 reads 175.4 ps and 637.9 ps.
+D1 read 145.5 ps and 615.6 ps, and B4 209.5 ps and 718.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - B1
+     - Every branch balanced to the latest one on a trial tree.
+     - 59 ps at SS with a mean insertion of 474 ps, on clock nets that had no wires (found in B2).
+     - b1_trial_clock_tree_and_global_route.rst
+   * - B2 tree
+     - Clocks made propagated before every estimate (e3f003c), and the macro branches tapped five levels up.
+     - Clock report at placement parasitics: spread 139.0 ps, insertion 718.8 ps. The builder's delay buffers sit in chains at the root, and the tree is about 650 ps deep before the balance.
+     - b2_first_full_pass.rst
+   * - C1
+     - Repeaters on every clock net over 100 um, and every branch balanced to the latest one.
+     - Branch means 504 to 835 ps on the global route (median 683 ps), and the latest branch would have put 620 buffers in front of the others. Stopped.
+     - c2_tree_on_global_route.rst
+   * - C2
+     - Balance on a global route (f86f365), which moves late gates up the tree and chains early branches to the median. B4 spread over 87 ps placed and 210 ps extracted.
+     - Branch means 498.2 to 825.1 ps as built, 503.7 to 729.2 ps after 37 gates were moved, and 582.3 to 874.7 ps at the stage's global route after the repair had moved cells. Not routed.
+     - c2_tree_on_global_route.rst
+   * - D1
+     - Split clock gates, the balance moved after the repair on placement parasitics, and no gate cloning.
+     - Registers at 497.1 to 631.7 ps at the stage's global route (spread 134.6 ps). Extracted 145.5 ps and 615.6 ps, against 209.5 ps and 718.1 ps (B4).
+     - d1_split_gates.rst
+   * - T1
+     - Tree stage alone on C2's placement in six variants of gate copy size, tree below the copies, buffer distance and delay buffer derate. D1's ungated tree starts with five delay buffers (145 ps).
+     - Placement estimate at SS: D1's tree as built 222.8 ps spread and 608.7 ps latest, the best variant (copies of 16, 60 um) 179.2 ps and 563.1 ps. Not balanced, not routed.
+     - e2_e3_post_route_eco.rst
+   * - T2
+     - T1's best tree taken through the balance.
+     - After the balance at the placement estimate 128.4 ps and 557.8 ps, against 107.6 ps and 578.0 ps (D1). It meets the insertion budget there but not the spread, with 348 of 1,019 branches left late. Not in a pass.
+     - e2_e3_post_route_eco.rst
+   * - E3
+     - ECO clock step alone on D1's routed design, with the non-default rule taken off all 802 tree nets (a script outside the repository).
+     - Registers at 512.2 to 640.2 ps on global-route parasitics against 470.1 to 615.6 ps extracted (D1), so the spread falls from 145.5 ps to about 128 ps and the insertion is not comparable. The step stays off until it has run through detailed routing with the tree's rules handled.
+     - e2_e3_post_route_eco.rst
+   * - R2
+     - Leaf buffers moved to the middle of their registers (4e5fa14), for clock slew and hold.
+     - Extracted 175.4 ps and 637.9 ps, against 145.5 ps and 615.6 ps (D1). At the placement estimate after the balance 162.4 ps against 137.0 ps (R1).
+     - r1_r2_leaf_buffers.rst
+
+The tree builder makes one tree to the clock gates and one to the ungated registers and delays the second by five or six buffers (about 160 ps), which sets the insertion delay.
+The balance evens branch means only, on a global-route estimate, and R2's moved leaves lengthen the wires from the level above.
+The records name T1's tree (gate copies of about 16 registers driving them directly, repeaters about 60 um apart, fewer delay buffers at the ungated root) with a balance rewritten for a thousand shallow branches, and for R2's tree a balance that times the moved leaves on their routed length.
+
+Bus nets on their planned layers
+--------------------------------
+
+The bus plan check fails a routed bus net with more than 20 um off its bus's layers, and a stretch of more than 100 um between repeaters.
+On R2 one return bus net (``net19913``) has 21.2 um on M7, off the plan's layers, and every stretch is inside the limit (longest bank read stretch 94.7 um).
+The check's results by pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result of the bus plan check
+     - record
+   * - P6
+     - Fails, since the return stations sit near their clusters rather than at the centre.
+     - p6_registered_decisions.rst
+   * - B4
+     - Fails with 3,102 nets more than 20 um off their buses' layers (bank read 3,081, ring 21), since the router was given no layers for the buses.
+     - b4_routed.rst
+   * - D1
+     - Fails on a stretch of ``rd_out[138]`` of 104.2 um, one failure for each bank.
+     - d1_split_gates.rst
+   * - R2
+     - Fails on ``net19913`` with 21.2 um on M7.
+     - r1_r2_leaf_buffers.rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - E3
+     - A stretch step after ``repair_design`` that buffers a net halfway to loads more than 95 um (``ECO_MAX_STRETCH``) from its driver, for D1's four 104.2 um stretches. Nets that end on a clock pin or a clock gate are left alone.
+     - 69 nets buffered, at a cost of about 20 ps on the ``wake_ready`` enables. The route stopped with DRT-1231, so the check was not run on it.
+     - e2_e3_post_route_eco.rst
+   * - E5
+     - The same step on R2's extracted design.
+     - 68 nets buffered, setup TNS -20.3 ns to -26.3 ns with 250 more failing endpoints. GRT-0228 stopped the stage, so there is no result for the check.
+     - e2_e3_post_route_eco.rst
+
+No attempt on the layer miss is recorded.
+One attempt was made on the stretch limit (the stretch step, run in E3 and E5), and the check has not measured its result, so this target has one attempt recorded.
+D1's long stretch went away in R2 through R1's new placement, not through a change aimed at it.
+The layer failures of B4 were cleared by rewriting the plan's layer rows from B4's routed design (0 of 14,778 bus nets off their layers, README.md, Status), and no run record describes that change.
+This OpenROAD gives no net a layer range of its own (README.md, Status), and the records name no fix for ``net19913``. For the stretch step, E5's record names one: it should take only the planned buses' nets.
+
+Cell count
+----------
+
+The requirements estimate about 49,000 standard cells as placed.
+"Litija-ISC specification", Floorplan, Size, corrects this from the measured breakdown to about 99,000 synthesised and about 125,000 placed.
+R2 places 123,077 standard cells (sign-off's placed_cells), and S2 synthesised 98,649 from the RTL of 0b435f0 (Yosys reports 98,671 with the 22 macros).
+B4 placed 122,355 and D1's final netlist held 123,230.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change and its cause
+     - what it gave
+     - record
+   * - S1
+     - Area-oriented mapping. The delay mapping builds the crossbar's one-hot selects from two-input gates.
+     - The crossbar alone 17,791 to 8,909 cells, but the flat block only 88,044 to 83,806 cells and 550 um2 less. The delay mapping was kept. S2 later found the crossbar at 5,737 cells in the flat block, so the two-input selects belong to the crossbar synthesised alone.
+     - s1_first_synthesis.rst
+   * - S1
+     - ``MISS_ENTRIES`` of 4 in place of 8.
+     - A fetch unit alone 10,110 cells at 4 entries and 11,715 at 8, about 78,000 for the block. Not taken, because four entries give at most 0.8 fills a cycle per cluster before any queueing and too few lines for the banks to find a cluster with a credit every cycle. Eight entries measured 4.0 lines a cycle.
+     - s1_first_synthesis.rst
+   * - S2
+     - The count measured by unit and kind, to correct the plan.
+     - Six fetch units 80,442 against 29,000, the coalescer 8,177 against 4,500, the crossbar 5,737 against 11,000. B4's back end took 98,228 cells to 122,355, with 14,452 from placement repair, 2,707 from the tree, 100 from setup repair and 6,868 hold cells.
+     - s2_cell_count.rst
+
+Two attempts at a smaller count are recorded, both in S1 and neither kept, and S2 corrected the plan instead of the design.
+The count comes from the seven 256-bit line registers of each fetch unit with their selects, the inverter that each QN-only flop needs, and the back end's tree, repair and hold cells.
+The only reduction named is the 265 cells that reach no register, macro or port (0.3%), which S2 leaves for the RTL.

@@ -8,8 +8,8 @@ Port behaviour is defined in "Litija-ISC interface", and the units, floorplan an
 
 The block is **not signed off**.
 Every figure below names the run that gave it.
-The figures are those of pass R2 (RTL of 0b435f0, flow of 4e5fa14, routed without the post-route ECO stage, sign-off started at 4a4383b), the latest routed design that was signed off, where R2 measured them, and otherwise those of pass D1, its predecessor, as named.
-The hand-off views were made and read back from R2's final database; the table of timing model figures below is still that of run B4, the first routed design.
+The figures are those of pass R2 (RTL of 0b435f0, flow of 4e5fa14, routed without the post-route ECO stage, sign-off started at 4a4383b), the routed design before V1, where R2 measured them, and otherwise those of pass D1, its predecessor, as named.
+Release 1.0 (8fa99f1) is pass V1, whose figures are given in the README and in runs/v1_release.rst; V1 was not a repeat of R2, because synthesis named some merged nets differently. The timing model table below is V1's, and the other figures here are still R2's where they say so, since V1's were not yet carried into these notes.
 The views are made again from the final database of each later routed run.
 Figures that rest on the fakeram abstracts (macro timing, power and static drop) are estimates.
 
@@ -283,27 +283,29 @@ Shift mode is not modelled, so scan timing at the chip uses the netlist, the SPE
 Because the clock-to-output arcs hold the latest arrival only, a hold check at the receiving cluster against the fast model is optimistic by up to the spread of the port registers' clock (109.0 ps at the fast corner in pass R2; 175.0 ps in run B4).
 Hold at the cluster ports must therefore be checked flat, with the netlist, the SPEF and ``litija_isc_func.sdc``.
 
-.. list-table:: Model figures in ps, as written in the timing models of run B4 (cluster ports, rising or falling, outputs at the smallest load of their tables, 2.88 fF for the outputs named)
+.. list-table:: Model figures in ps, as written in the timing models of pass V1 (cluster ports, the larger of rise and fall, outputs at the smallest load of their tables)
    :header-rows: 1
 
    * - figure
      - slow (SS, 0.63 V, 100 C)
      - fast (FF, 0.77 V, 0 C)
    * - latest clock-to-output
-     - 1,046.1 (``cluster4_rsp_line[93]``)
-     - 612.6 (``cluster4_rsp_line[93]``)
+     - 962.1 (``cluster5_rsp_line[137]``)
+     - 574.0 (``cluster5_rsp_line[137]``)
    * - smallest clock-to-output
-     - 641.9 (``cluster2_rsp_valid``)
-     - 389.7 (``cluster2_rsp_valid``)
-   * - largest setup margin
-     - 10.8 (``cluster3_wake_ready``)
-     - 23.8 (``cluster3_wake_ready``)
-   * - largest hold margin
-     - 413.5 (``cluster5_req_thread[1]``)
-     - 260.9 (``cluster5_req_thread[1]``)
+     - 703.8 (``cluster2_rsp_valid``)
+     - 418.5 (``cluster2_rsp_valid``)
+   * - largest setup time
+     - -82.6 (``cluster4_rsp_ready``)
+     - -36.8 (``cluster4_rsp_ready``)
+   * - largest hold time
+     - 457.9 (``cluster4_req_thread[3]``)
+     - 295.5 (``cluster4_req_thread[3]``)
    * - ``ring_clk`` clock tree path, earliest and latest, rise
-     - 342.5, 380.9
-     - 220.1, 250.3
+     - 354.0, 416.7
+     - 233.4, 271.1
+
+The table is written by ``scripts/model_figures.py`` from the two timing models.
 
 The constraint files are the block's constraints as OpenSTA read them on the final database, with every procedure that they call resolved into plain SDC commands.
 Their outside delays refer to a register clock pin inside the block whose arrival is the mean (``-reference_pin``), so they serve only a flat analysis with the block's netlist and SPEF.

@@ -1,7 +1,8 @@
 Attempts on the open sign-off targets
 =====================================
 
-Pass R2's sign-off (RTL of 0b435f0, flow of 4e5fa14, routed without the ECO stage) leaves eight targets of the block open.
+Pass R2's sign-off (RTL of 0b435f0, flow of 4e5fa14, routed without the ECO stage) leaves eight targets of the block open, and the release build V1 of the same RTL and flow leaves the same eight (runs/v1_release.rst).
+The best figures below are R2's or D1's, as named. V1 is better on outputs (-14.1 ps), port-register skew (64.5 ps) and the clock tree budgets (136.6 and 625.1 ps), and worse on setup (-132.0 ps) and slew.
 For each of them this record gives the bar, the best figure and every attempt that a run record in this folder describes, with its cause, what it gave and the record that holds the detail.
 
 An attempt is a change that was run for a reason that a record states.

@@ -399,3 +399,13 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - not reached
      - not reported
      - g1_estimate_correlation.rst
+   * - V1
+     - 8fa99f1 (a clean clone, an empty build folder), release 1.0
+     - final database, GDS, views, netlist latency and sign-off (SIGNOFF OPEN, 25 passed), without the ECO stage
+     - -132.0 (final report and sign-off; -69.8 at global route)
+     - -29,638
+     - -18.9
+     - 0
+     - 0 after detailed routing
+     - 49,469 with macros (global route)
+     - v1_release.rst

@@ -3,13 +3,14 @@ Litija-ISC integration notes
 
 Litija-ISC is a flat hard block, placed once in each engine quadrant of the chip.
 It serves the six clusters of its quadrant through six fetch ports on the core clock ``clk``, and it joins the chip's register ring through ``ring_in`` on its west edge and ``ring_out`` on its east edge, on ``ring_clk``.
-It contains about 123,000 standard cells (123,077 placed in pass R2, taps and fill left out) and 22 fakeram SRAM macros, and it uses M1 to M9, with the chip's own buses allowed on every third M7 track over it.
+It contains about 123,000 standard cells (123,110 placed in pass V1, taps and fill left out) and 22 fakeram SRAM macros, and it uses M1 to M9, with the chip's own buses allowed on every third M7 track over it.
 Port behaviour is defined in "Litija-ISC interface", and the units, floorplan and clocks in "Litija-ISC specification".
 
 The block is **not signed off**.
-Every figure below names the run that gave it.
-The figures are those of pass R2 (RTL of 0b435f0, flow of 4e5fa14, routed without the post-route ECO stage, sign-off started at 4a4383b), the routed design before V1, where R2 measured them, and otherwise those of pass D1, its predecessor, as named.
-Release 1.0 (8fa99f1) is pass V1, whose figures are given in the README and in runs/v1_release.rst; V1 was not a repeat of R2, because synthesis named some merged nets differently. The timing model table below is V1's, and the other figures here are still R2's where they say so, since V1's were not yet carried into these notes.
+Release 1.0 (commit 8fa99f1, tag ``v1.0``) is pass V1, ``make signoff`` on a clean clone of that commit with an empty build folder and the post-route ECO stage off.
+The figures below are those of pass V1 unless another run is named, and an older figure is kept, with its run, only where V1 did not measure the item.
+V1 was built from the same RTL (0b435f0) and flow as pass R2, the routed design before it, but it did not repeat R2, because synthesis named some merged nets differently and every later stage followed a different path (run record "V1: the release build", section "It did not repeat R2").
+A clean rebuild of release 1.0 can therefore differ from V1's figures.
 The views are made again from the final database of each later routed run.
 Figures that rest on the fakeram abstracts (macro timing, power and static drop) are estimates.
 
@@ -56,7 +57,8 @@ The same check also makes damaged copies of the views (a pin removed, renamed or
      - OpenSTA on the netlist, every object found, both clocks at the mode's period, every port named
 
 ASAP7 has one set of extraction rules, so the two SPEF files are the same file.
-On pass R2, as on run B4, every view passed its read-back and all thirteen damaged copies failed, as they must (``make views``, with ``readback.txt`` in the views directory listing each result); R2's slowest output in the models is ``cluster3_rsp_line[167]``, 952.5 ps slow and 528.6 ps fast at the smallest load.
+In pass V1, as in pass R2 and run B4, every view passed its read-back and all thirteen damaged copies failed, as they must (``make views``, with ``readback.txt`` in the views directory listing each result).
+The slowest output in V1's models is ``cluster5_rsp_line[137]``, 962.1 ps slow and 574.0 ps fast at the smallest load (R2: ``cluster3_rsp_line[167]``, 952.5 ps and 528.6 ps).
 
 Outline and orientation
 -----------------------
@@ -143,59 +145,62 @@ The timing models carry the insertion delay as clock tree path arcs on ``clk`` a
      - run, source
    * - ``clk``, 3,600 port registers
      - slow
-     - 494.7
-     - 542.9
-     - 637.9
-     - R2, clock report
+     - 518.9
+     - 552.0
+     - 625.1
+     - V1, clock report
    * - ``clk``, 19,720 registers
      - slow
-     - 462.4
-     - 549.1
-     - 637.9
-     - R2, clock report
-   * - ``clk``, 3,613 port registers
+     - 488.5
+     - 557.6
+     - 625.1
+     - V1, clock report
+   * - ``clk``, 3,612 port registers
      - slow
      - 
-     - 515.2
-     - 600.1 (the farthest from the mean)
-     - R2, sign-off (``port_skew``)
+     - 523.5
+     - 588.0 (the farthest from the mean)
+     - V1, sign-off (``port_skew``)
    * - ``clk``, 3,600 port registers
      - fast
-     - 301.7
-     - 336.8
-     - 410.6
-     - R2, clock report
+     - 313.5
+     - 341.9
+     - 409.8
+     - V1, clock report
    * - ``ring_clk``, 87 port registers
      - slow
-     - 392.3
-     - 421.2
-     - 434.5
-     - R2, clock report
+     - 417.3
+     - 435.6
+     - 447.4
+     - V1, clock report
    * - ``ring_clk``, 87 port registers
      - fast
-     - 251.3
-     - 272.6
-     - 284.3
-     - R2, clock report
+     - 262.9
+     - 278.4
+     - 289.1
+     - V1, clock report
    * - ``clk``, model clock tree path, rise
      - slow
-     - 409.6
+     - 446.1
      - 
-     - 619.4
-     - B4, timing model
+     - 585.7
+     - V1, timing model
    * - ``clk``, model clock tree path, rise
      - fast
-     - 251.2
+     - 281.8
      - 
-     - 426.5
-     - B4, timing model
+     - 393.9
+     - V1, timing model
 
-D1's tree reached its latest register at 615.6 ps with a spread of 145.5 ps; R2's leaf buffers, moved to their registers, make it 637.9 ps and 175.4 ps (slow corner).
+In pass V1 the tree reaches its latest register at 625.1 ps with a spread of 136.6 ps at the slow corner, and its spread is 112.0 ps at the fast corner.
+R2 reached 637.9 ps with a spread of 175.4 ps, and D1, before the leaf buffers were moved to their registers, 615.6 ps and 145.5 ps (both at the slow corner).
 
-The clock report and sign-off select the port registers in their own ways, and their means differ by 28 ps in R2 (31 ps in D1, 40 ps in B4).
+The clock report and sign-off select the port registers in their own ways, and their means differ by 28.5 ps in V1 (28 ps in R2, 31 ps in D1, 40 ps in B4).
 The cause has not been looked into.
 The chip should balance to the model's figures of the closing run.
-The port registers of ``clk`` are spread over 116.6 ps at the slow corner in pass D1; in pass R2 sign-off finds 86 of 3,613 more than the 47.2 ps that it allows from their mean (515.2 ps), the worst 84.8 ps (``u_fetch4.g_line_select[10].fill_shown_reg`` at 600.1 ps; D1: 58 over, 67.8 ps; B4: 381 over, 122.8 ps).
+In pass V1 the port registers of ``clk`` are spread over 106.2 ps at the slow corner (clock report).
+Sign-off finds 103 of 3,612 more than the 47.2 ps that it allows from their mean (523.5 ps), the worst 64.5 ps (``u_fetch4.g_line_select[10].fill_shown_reg`` at 588.0 ps), and 139 over at both TT (57.4 ps) and FF (60.4 ps).
+R2 had 86 of 3,613 over at SS, the worst 84.8 ps, and D1 58 over, 67.8 ps.
 Until that is mended, no choice of latency at the chip makes every cluster port meet its budget.
 
 Resets
@@ -264,7 +269,8 @@ Port budgets and the timing model
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF.
 ``scan_en`` is held by case analysis (0 in func, 1 in shift).
 The function-mode figures of the scan ports are nominal, since nothing samples the chains outside shift.
-Pass R2 misses the output budget on 7 of 1,807 outputs, by up to 30.0 ps (``cluster3_rsp_line[171]`` from ``u_fetch3.out_data[171]_reg`` at the slow corner, sign-off; D1: 22 outputs, 59.4 ps; B4: 201 outputs, 117.9 ps).
+Pass V1 misses the output budget on 14 of 1,807 outputs, by up to 14.1 ps (``cluster5_rsp_line[137]`` from ``u_fetch5.out_data[137]_reg`` at the slow corner, sign-off).
+R2 missed it on 7 outputs by up to 30.0 ps, D1 on 22 by up to 59.4 ps.
 
 The timing models are written from the routed database and the function-mode constraints, one OpenROAD session for each corner, so that each holds its own corner's delays alone.
 Each model holds:
@@ -280,7 +286,7 @@ The chip's own derates then act on the model's arcs as on any cell.
 ``scan_en`` has no arc, because it is a constant in function mode, and the reset pins have setup arcs alone.
 Shift mode is not modelled, so scan timing at the chip uses the netlist, the SPEF and ``litija_isc_shift.sdc``.
 
-Because the clock-to-output arcs hold the latest arrival only, a hold check at the receiving cluster against the fast model is optimistic by up to the spread of the port registers' clock (109.0 ps at the fast corner in pass R2; 175.0 ps in run B4).
+Because the clock-to-output arcs hold the latest arrival only, a hold check at the receiving cluster against the fast model is optimistic by up to the spread of the port registers' clock (96.2 ps at the fast corner in pass V1, clock report, against 109.0 ps in pass R2).
 Hold at the cluster ports must therefore be checked flat, with the netlist, the SPEF and ``litija_isc_func.sdc``.
 
 .. list-table:: Model figures in ps, as written in the timing models of pass V1 (cluster ports, the larger of rise and fall, outputs at the smallest load of their tables)
@@ -317,7 +323,7 @@ Scan
 Full scan has 16 chains, all shifted with ``scan_en`` at 1 and both clocks at 10 ns.
 ``scan_en`` reaches about 19,000 flops and the flow bounds it to half a shift period (5 ns), so it must change only between shift cycles.
 
-.. list-table:: Chains as stitched at placement (pass R1, RTL of 0b435f0; the restitch after the tree reorders flops within each chain)
+.. list-table:: Chains as stitched at placement (pass V1; the restitch after the tree reorders flops within each chain)
    :header-rows: 1
 
    * - chains
@@ -340,13 +346,14 @@ Full scan has 16 chains, all shifted with ``scan_en`` at 1 and both clocks at 10
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
 No chain crosses between the clocks.
 The chain list that the flow writes beside the final database names every flop in shift order.
-A shift simulation of the final netlist of pass R2 passed all 16 chains (1,995 bits), and the same run with chain 3 cut failed, as it must (D1 and B4 likewise).
+A shift simulation of the final netlist of pass V1 passed all 16 chains (1,995 bits).
+The same run with chain 3 cut at ``u_fetch2.skid_line[42]_reg`` failed with 23 of the 1,995 bits wrong, as it must, and R2, D1 and B4 passed and failed in the same way.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are on M9 only, in stripes 1.6 um wide that run north to south over the whole height of the die and end on both the north and the south edge.
-There are 50 ``VSS`` stripes from x = 3.36 um to x = 532.56 um and 49 ``VDD`` stripes from x = 6.56 um to x = 524.96 um (left edges), each every 10.8 um (the grid of 5a85ed4, read from the power grid database of pass R1; B4 had 25 of each every 21.6 um).
+There are 50 ``VSS`` stripes from x = 3.36 um to x = 532.56 um and 49 ``VDD`` stripes from x = 6.56 um to x = 524.96 um (left edges), each every 10.8 um (read from the abstract of pass V1, the grid of 5a85ed4; B4 had 25 of each every 21.6 um).
 The block's M8 straps run east to west under them every 10.8 um and are not pins.
 Each tag macro has a grid of its own from M5 to M8 over its pins, which meets these stripes.
 M8 and M9 are covered whole by the block, so the chip's own power straps must meet these stripes at the north and south edges, at the same positions and width.
@@ -367,27 +374,27 @@ M8 and M9 are covered whole by the block, so the chip's own power straps must me
      - 1 mW
      - 6 mW
 
-Sign-off gives 157.7 mW for the whole block on the bench workload (passes R2 and D1; B4: 156.0 mW, of which 131.8 mW was the fakeram views' own figure), an estimate.
+Sign-off gives 157.6 mW for the whole block on the bench workload in pass V1, an estimate (R2 and D1: 157.7 mW; B4: 156.0 mW, of which 131.8 mW was the fakeram views' own figure).
 
 The specification holds the static drop to 3% on each rail and does not divide it between the chip and the block.
 Since the drops add, the chip's own drop to the block's M9 stripes must come out of the same 3%.
-In the sign-off of the block alone, pass R2 drops 1.55% on ``VDD`` (10.8 mV, worst at ``clkbuf_skew_173``) and 1.82% on ``VSS`` (12.7 mV, at ``clkbuf_skew_181``), an estimate on the fakeram power (D1: 2.2% and 1.5%).
-That leaves the chip about 1.4% of ``VDD`` and 1.2% of ``VSS`` down to the block's M9 stripes.
+In the sign-off of the block alone, pass V1 drops 1.43% on ``VDD`` (10.0 mV, worst at ``clkbuf_skew_101``) and 1.72% on ``VSS`` (12.1 mV, at ``u_crossbar.gen_station[3].u_gate.u_icg_part5``), an estimate on the fakeram power (R2: 1.55% and 1.82%; D1: 2.2% and 1.5%).
+That leaves the chip 1.57% of ``VDD`` and 1.28% of ``VSS`` down to the block's M9 stripes.
 On the grid of run B4 the drop was 8.38% and 9.01% at the supply pins of the six tag macros, which their own grids now reach.
 
 Reserved M7 tracks and keep-outs
 --------------------------------
 
 The chip routes its own buses on every third M7 track over the block.
-The block's M7 tracks lie every 0.064 um from x = 0.016 um, and the reserved ones are every 0.192 um from x = 0.016 um, 2,795 tracks in all (2,795 of 8,383 blocked at the floorplan of pass R1, as in B4).
+The block's M7 tracks lie every 0.064 um from x = 0.016 um, and the reserved ones are every 0.192 um from x = 0.016 um, 2,795 tracks in all (2,795 of 8,383 blocked at the floorplan of pass V1, as in R1 and B4).
 The chip's M7 track grid must therefore fall on the block's when the block is placed.
-The block keeps every signal wire and power strap off these tracks, and the floorplan check held the routed designs of run B4, pass D1 and pass R2 to it (R2: 0 of 1,657 M7 signal wire positions on a reserved track).
+The block keeps every signal wire and power strap off these tracks, and the floorplan check held the routed designs of run B4 and passes D1, R2 and V1 to it (V1: 0 of 1,665 M7 signal wire positions on a reserved track; R2: 0 of 1,657).
 
 The abstract covers every layer from M1 to M9, and the threshold implant layers, over the whole die, except on M7.
 There it blocks each of the block's own tracks with a strip of the wire width (0.032 um) over the full height and leaves the reserved tracks open.
 A chip wire on a reserved track then lies 0.032 um from the strips on either side, the M7 spacing for wires up to 0.032 um wide.
 A single strip over two tracks would count as wide metal and ask 0.072 um, which the column cannot give.
-The read-back checks that every M7 shape of the layout lies under these strips (18,476 shapes in pass R2, 15,004 in run B4), so the abstract hides no block metal.
+The read-back checks that every M7 shape of the layout lies under these strips (18,802 shapes in pass V1, 18,476 in pass R2), so the abstract hides no block metal.
 The chip's router can use the reserved tracks and nothing else over the block.
 Inside the die, the 2.16 um between the die edge and the core holds no cells, and the chip must place nothing of its own there.
 No further keep-out around the block has been derived.
@@ -401,28 +408,29 @@ These misses stand in the sign-off's pending list, each with the cause and next 
    :header-rows: 1
 
    * - item
-     - figure (pass R2, sign-off, unless named)
+     - figure (pass V1, sign-off, unless named)
      - effect at the chip
    * - setup and hold
-     - setup -85.3 ps at SS (1,093 endpoints), outputs -30.0 ps (7 of 1,807), hold -17.0 ps at FF (151 endpoints, from cluster inputs), -6.9 ps at TT (6) and -0.3 ps at SS (1)
+     - setup -132.0 ps at SS (1,400 endpoints), outputs -14.1 ps (14 of 1,807), hold -18.9 ps at FF (173 endpoints) and -4.5 ps at TT (1), met at SS
      - the timing models carry these paths' clock-to-output and margins, so they will change
    * - port registers and clock slew
-     - port registers up to 84.8 ps from their mean (86 of 3,613 over the 47.2 ps bar), 14 clock pins over 60 ps at TT (worst 112.4 ps)
+     - port registers up to 64.5 ps from their mean at SS (103 of 3,612 over the 47.2 ps bar), 23 clock pins over 60 ps at TT (worst 119.9 ps)
      - the chip cannot balance every cluster port to its budget
    * - electrical
-     - 152 pins over the slew limit at SS (worst 3.06 ns); every scan port meets a buffer
+     - 169 pins over the slew limit at SS (worst 3.52 ns) and 55 at TT and FF, and every scan port meets a buffer
      - none at the ports
    * - clock tree budgets
-     - spread 145.5 ps against 94.3 ps, insertion 615.6 ps against 565.8 ps (pass D1, slow, extracted, clock report)
+     - spread 136.6 ps against 94.3 ps and insertion 625.1 ps against 565.8 ps at the slow corner, spread 112.0 ps at the fast corner (extracted, clock report)
      - the insertion delay in the models will change
    * - bus plan
-     - one return bus net with 21.2 um on M7, off the plan's layers; every stretch within 100 um
+     - one bank read stretch of 103.2 um against 100 um (``wire19514`` to ``u_crossbar.gen_station[3].data_q[125]_reg``, counted once for each of the four banks) and one return bus net with 22.2 um on M7, off the plan's layers (bus plan check)
      - none at the ports
    * - cell count
-     - 123,077 placed standard cells against the requirements' 49,000 (the specification's corrected plan: about 125,000 placed)
+     - 123,110 placed standard cells against the requirements' 49,000 (the specification's corrected plan: about 125,000 placed)
      - area and leakage above the requirements' figure
 
-The static drop passed on R2 and D1 (see Power), and no post-route ECO result has been routed yet (runs E2 to E4).
+The static drop passed on V1, as on R2 and D1 (see Power).
+The post-route ECO stage is off in release 1.0, because it has given no routed result in runs E1 to E5.
 
 The views themselves have these limits:
 

@@ -22,14 +22,18 @@ synth: $(SYNTH_VERILOG)
 # Synthesis reruns when the content of its inputs changes, not their dates.
 $(BUILD_DIR)/1_synth.stamp: FORCE
 	@mkdir -p $(BUILD_DIR)
-	@cat $(RTL_FILES) design.json flow/synth.tcl flow/config.mk | sha1sum | cut -d' ' -f1 > $@.new
+	@cat $(RTL_FILES) design.json flow/synth_read.tcl flow/synth.tcl flow/config.mk | sha1sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 
+# Synthesis runs on one thread, because the netlist of the threaded abc and opt
+# passes depends on the order in which their jobs finish.
 $(SYNTH_VERILOG): $(BUILD_DIR)/1_synth.stamp
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "synth: $(DESIGN_NAME) at the slow corner"
 	@start=$$(date +%s); \
-	TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(BUILD_DIR)/logs/1_synth.log 2>&1 || \
+	TMPDIR=/tmp $(YOSYS) -c flow/synth_read.tcl > $(BUILD_DIR)/logs/1_synth_read.log 2>&1 || \
+	  { tail -30 $(BUILD_DIR)/logs/1_synth_read.log; rm -f $@; exit 1; }; \
+	YOSYS_MAX_THREADS=1 TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(BUILD_DIR)/logs/1_synth.log 2>&1 || \
 	  { tail -30 $(BUILD_DIR)/logs/1_synth.log; rm -f $@; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s, $$(grep -m1 -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(SYNTH_STAT) | awk '{print $$1}') cells"
 
@@ -40,9 +44,12 @@ UNIT_DIR := $(BUILD_DIR)/units
 
 synth-units: $(foreach unit,$(UNITS),$(UNIT_DIR)/$(unit).stat)
 
-$(UNIT_DIR)/%.stat: $(RTL_FILES) design.json flow/synth.tcl flow/config.mk
+$(UNIT_DIR)/%.stat: $(RTL_FILES) design.json flow/synth_read.tcl flow/synth.tcl flow/config.mk
 	@mkdir -p $(UNIT_DIR)
 	@SYNTH_TOP=$* SYNTH_VERILOG=$(UNIT_DIR)/$*.v SYNTH_STAT=$@ TMPDIR=/tmp \
+	  $(YOSYS) -c flow/synth_read.tcl > $(UNIT_DIR)/$*_read.log 2>&1 || \
+	  { tail -30 $(UNIT_DIR)/$*_read.log; rm -f $@; exit 1; }
+	@SYNTH_TOP=$* SYNTH_VERILOG=$(UNIT_DIR)/$*.v SYNTH_STAT=$@ YOSYS_MAX_THREADS=1 TMPDIR=/tmp \
 	  $(YOSYS) -c flow/synth.tcl > $(UNIT_DIR)/$*.log 2>&1 || \
 	  { tail -30 $(UNIT_DIR)/$*.log; rm -f $@; exit 1; }
 	@echo "synth: $* $$(grep -m1 -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $@ | awk '{print $$1}') cells"

@@ -43,12 +43,11 @@ foreach pattern $::env(SYNTH_DONT_USE_CELLS) {
 }
 
 # read rtl
-set sources [dict get $design files]
-set includes {}
-foreach dir [dict get $design inc] {
-  lappend includes -I $dir
-}
-read_slang --top $top {*}$includes {*}$sources
+# The RTL is elaborated by flow/synth_read.tcl in a Yosys process of its own,
+# and this one runs on a single thread. Elaborated in the same process, or with
+# the threads of abc and opt, identical inputs gave differently named merged
+# nets from run to run, so that placement and everything after it differed.
+read_rtlil $work/elaborated.il
 hierarchy -check -top $top
 
 # generic synthesis

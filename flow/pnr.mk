@@ -48,6 +48,7 @@ export MAX_FANOUT := 24
 # repeated too sparsely (bank read +129 ps, arbitration -176 ps, against
 # +181 and -138 ps at 80) for 4,300 fewer buffers.
 export MAX_WIRE_LENGTH := 80
+export TIE_SEPARATION := 0
 export DETAIL_MAX_DISPLACEMENT := 100
 export REPAIR_TNS_PERCENT := 100
 export REPAIR_MAX_UTILIZATION := 70
@@ -127,7 +128,7 @@ $(B)/3_2_stitch.odb: $(B)/3_2_stitch.stamp | $(B)/3_1_gpl.odb
 	$(call run_stage,$(B)/3_1_gpl.odb,SCAN_CHAIN_LIST=$(B)/scan_chains.txt $(OPENROAD_PY) $(FLOW_DIR)/scan_stitch.py)
 
 $(B)/3_3_resized.stamp: $(B)/3_2_stitch.stamp FORCE
-	$(call stamp,$< $(FLOW_DIR)/resize.tcl $(TIMING_FILES),$(TIMING_SETTINGS) $(MAX_FANOUT) $(MAX_WIRE_LENGTH) $(REPAIR_TNS_PERCENT) $(REPAIR_MAX_UTILIZATION))
+	$(call stamp,$< $(FLOW_DIR)/resize.tcl $(TIMING_FILES),$(TIMING_SETTINGS) $(MAX_FANOUT) $(MAX_WIRE_LENGTH) $(REPAIR_TNS_PERCENT) $(REPAIR_MAX_UTILIZATION) $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT) $(TIE_SEPARATION))
 $(B)/3_3_resized.odb: $(B)/3_3_resized.stamp | $(B)/3_2_stitch.odb
 	$(call run_stage,$(B)/3_2_stitch.odb,$(OPENROAD_RUN) $(FLOW_DIR)/resize.tcl)
 

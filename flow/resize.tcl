@@ -1,6 +1,16 @@
 read_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/open_timing.tcl
 
+# tie cells
+# Synthesis leaves one tie cell of each kind for the whole block, and the
+# resizer leaves nets from tie cells alone. Pass V1's tie-low net reached 122
+# pins in all six fetch units with a 3.5 ns slew, so every load gets a tie
+# cell of its own beside it.
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 # The fanout limit makes repair build a tree for scan_en. Without it the

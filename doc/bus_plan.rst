@@ -289,9 +289,14 @@ The nets that leave the bank pins run a median of 21 um on M3 along the bank's f
 The rest of its M2 and M3 lies at the select gates and repeaters.
 A quarter of the bus's wire is on M2 and M3, and 3,081 of its 9,964 nets have more than 20 um there.
 The ring takes the same layers.
-The return, miss request and credit buses are local runs of tens of microns and stay on M2 to M6 (10 um of the return bus is on M7).
+The return, miss request and credit buses are local runs of tens of microns and stay on M2 to M6 in B4 (10 um of the return bus is on M7).
+Where a return station lies some way from its fill register, though, the router lifts a leg of the return bus to M7.
+Pass R2 put 21.2 um of one return net on M7, and pass V1 22.2 um of ``net19652``, a leg of about 60 um between two repeaters on the path from ``u_crossbar.gen_station[5].data_q[230]_reg`` to ``u_fetch6.fill_reg_data[230]_reg``.
+No net can be given a layer range of its own (see below), so the return bus may use M7 too.
+M7 carries less resistance than M2 to M5 and less capacitance than any other signal layer (see the table below), so a return leg on it is no slower.
+On V1's routed database, timed at the slow corner with the flow's constraints and sign-off's parasitics, every one of the 1,536 return data bits keeps at least 556 ps of setup slack (median 763 ps), and the path through ``net19652`` keeps 708 ps.
 
-So the bank read bus and the ring may use M2 to M7, and the return, miss request and credit buses M2 to M6.
+So the bank read, return and ring buses may use M2 to M7, and the miss request and credit buses M2 to M6.
 The bank read bus must keep at most 30% of its wire on M2 and M3, because the length limit above was derived from B4's routed wire with 24.8% there.
 The other buses have no such share, since their timing does not rest on it.
 Each net may have 20 um on other layers, for the climb from the M1 cell pins.
@@ -389,7 +394,7 @@ The check takes the stage from the database: it is routed when any signal net ha
      - 1
      - 630
      - 100
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - 20
      - 100
    * - ``miss_request``

@@ -88,7 +88,7 @@ module litija_isc #(
   output logic [31:0]   cluster6_wake_mask
 );
 
-  logic                 rst;
+  logic [8:0]           rst;
   logic                 ring_rst;
 
   logic [5:0]           miss_valid;
@@ -131,7 +131,10 @@ module litija_isc #(
   assign scan_out = '0;
 
   // resets
-  reset_sync u_core_reset (
+  // core reset copies: fetch units 1 to 6, coalescer, crossbar, store control
+  reset_sync #(
+    .Copies (9)
+  ) u_core_reset (
     .clk   (clk),
     .rst_n (rst_n),
     .rst   (rst)
@@ -148,7 +151,7 @@ module litija_isc #(
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_fetch1 (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[0]),
     .scan_en     (scan_en),
     .req_valid   (cluster1_req_valid),
     .req_ready   (cluster1_req_ready),
@@ -182,7 +185,7 @@ module litija_isc #(
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_fetch2 (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[1]),
     .scan_en     (scan_en),
     .req_valid   (cluster2_req_valid),
     .req_ready   (cluster2_req_ready),
@@ -216,7 +219,7 @@ module litija_isc #(
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_fetch3 (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[2]),
     .scan_en     (scan_en),
     .req_valid   (cluster3_req_valid),
     .req_ready   (cluster3_req_ready),
@@ -250,7 +253,7 @@ module litija_isc #(
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_fetch4 (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[3]),
     .scan_en     (scan_en),
     .req_valid   (cluster4_req_valid),
     .req_ready   (cluster4_req_ready),
@@ -284,7 +287,7 @@ module litija_isc #(
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_fetch5 (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[4]),
     .scan_en     (scan_en),
     .req_valid   (cluster5_req_valid),
     .req_ready   (cluster5_req_ready),
@@ -318,7 +321,7 @@ module litija_isc #(
     .MISS_ENTRIES (MISS_ENTRIES)
   ) u_fetch6 (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[5]),
     .scan_en     (scan_en),
     .req_valid   (cluster6_req_valid),
     .req_ready   (cluster6_req_ready),
@@ -350,7 +353,7 @@ module litija_isc #(
   // centre
   miss_coalescer u_coalescer (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst[6]),
     .miss_valid  (miss_valid),
     .miss_line   (miss_line),
     .miss_credit (miss_credit),
@@ -406,7 +409,7 @@ module litija_isc #(
 
   fill_crossbar u_crossbar (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst[7]),
     .scan_en    (scan_en),
     .bank_rdata (bank_rdata),
     .read_valid (read_valid),
@@ -420,7 +423,7 @@ module litija_isc #(
   // ring and control
   store_control u_store_control (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[8]),
     .scan_en       (scan_en),
     .ring_req      (ring_req),
     .ring_ack      (ring_ack),

@@ -71,8 +71,11 @@ The round trip of a miss therefore keeps the three stations of the specification
    * - miss register and credit flops of cluster N
      - ``u_fetchN.miss_line``, ``miss_valid``, ``fill_credit``, ``station_credits``
      - reach N or the centre
+   * - coalescer credit flop of cluster N
+     - ``u_coalescer.miss_credit[c]``
+     - reach N or the centre
    * - input station and credit counter of cluster N
-     - ``u_coalescer.station_line[c]``, ``station_valid[c]``, ``credit_count[c]``, ``has_credit[c]``, ``credit_many[c]``, ``miss_credit[c]``
+     - ``u_coalescer.station_line[c]``, ``station_valid[c]``, ``credit_count[c]``, ``has_credit[c]``, ``credit_many[c]``
      - the centre
    * - bank read registers, ring node
      - ``u_coalescer.read_line_q``, ``read_valid``, ``read_mask_q``, ``u_ring_node.ring_out_data``, ``in_frame``
@@ -88,6 +91,8 @@ On both placements the centre is x 126.9 to 409.6 um and y 49.0 to 132.7 um, rea
 
 The miss registers and credit flops sit between their fetch unit and the coalescer, so either area holds them.
 Placement puts them beside the coalescer, and one bit of cluster 3's miss register lies at x 266.9 um, just west of reach 3.
+The coalescer's credit flop ``miss_credit[c]`` is the source of the credit leg into the fetch unit, whose only load is the unit's ``station_credits``, so it may lie anywhere between the two as well.
+CI's placement of commit 9a21e00 (4 threads) put ``u_coalescer.miss_credit[5]_reg`` at x 421.0 um, 11.4 um east of the centre and towards cluster 6's credit flops, which lie at x 365.5 to 426.5 um.
 
 Station position and the cycle budget
 -------------------------------------

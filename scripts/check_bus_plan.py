@@ -285,7 +285,7 @@ def buses(credit_reg=lambda c, bit: f"u_coalescer.credit_count[{c}][{bit}]_reg")
         bits.append((f"cluster {c + 1} fill_credit", source, sinks))
         sinks = [End("reg", f"{unit}.station_credits[{bit}]_reg", f"fetch credit flops {c + 1}", between(c))
                  for bit in range(CREDIT_BITS)]
-        source = End("reg", f"u_coalescer.miss_credit[{c}]_reg", group, "centre")
+        source = End("reg", f"u_coalescer.miss_credit[{c}]_reg", f"coalescer credit flop {c + 1}", between(c))
         bits.append((f"cluster {c + 1} miss_credit", source, sinks))
     found["credit"] = bits
 

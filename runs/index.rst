@@ -409,3 +409,43 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 0 after detailed routing
      - 49,469 with macros (global route)
      - v1_release.rst
+   * - Y1
+     - 2bbc99c to dc29be7 (synthesis only, RTL of 0b435f0)
+     - synthesis, run three or four times in each of seven variants of the script
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - 98,671 cells (old script), 99,195 (dc29be7, the same in four of four runs)
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - K1
+     - 8fa99f1 with the tie cells of c5d6283 and margins at global route (not on main), from V1's stitched database
+     - global route; stopped in ``repair_design`` at global route after 40 minutes
+     - -207.2 (global route, before the repairs)
+     - -131,562
+     - -47.4 at FF (before the repairs)
+     - not reached
+     - not reached
+     - not reported
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - K2
+     - RTL of 9a21e00, flow of c5d6283 with a 25 ps setup margin at global route (not on main)
+     - global route
+     - -49.2 (setup repair's last line)
+     - -580
+     - not reported at the setup repair's end
+     - none
+     - not reached
+     - not reported
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - K3
+     - c7d69d8 (main's flow), K2's tree database
+     - global route with repairs
+     - -49.2
+     - -495
+     - +6.7 at SS, -6.1 at FF
+     - none
+     - not reached
+     - 49,150 with macros (global route)
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst

@@ -1,0 +1,147 @@
+Y1, K1 and K2: repeatable synthesis, tie cells, reset copies and repair margins
+================================================================================
+
+Pass V1, the release build, did not repeat pass R2 although both were built from the same committed files, because synthesis named some merged nets differently (runs/v1_release.rst).
+Y1 finds the cause in synthesis and removes it.
+K1 and K2 then judge, at global route, the fixes that V1's sign-off reports ask for: a tie cell for every tie load, a margin on the repairs at global route, and copies of the core reset flop.
+Neither was routed, so neither has a sign-off figure.
+
+Y1: synthesis run again from identical inputs
+---------------------------------------------
+
+Each variant of the synthesis script was run three or four times side by side on the RTL of 0b435f0 (the RTL of V1), each in a build folder of its own, and the netlists were compared by checksum.
+Yosys 0.69 runs its ``opt_clean`` and ``opt_expr`` passes on up to 15 threads and the elaboration (``read_slang``) on 16, as seen in the process's thread count during each pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - runs
+     - different netlists
+   * - the script of 8fa99f1
+     - 3
+     - 2, neither V1's nor R2's
+   * - with ``YOSYS_MAX_THREADS=1``
+     - 3
+     - 3
+   * - with address randomisation off (``setarch -R``)
+     - 3
+     - 2, one of them V1's
+   * - ``read_slang --threads 1`` and ``YOSYS_MAX_THREADS=1``
+     - 4
+     - 4
+   * - RTLIL of one elaboration read in a new process, threads as built
+     - 4
+     - 2
+   * - RTLIL of one elaboration read in a new process, ``YOSYS_MAX_THREADS=1``
+     - 4
+     - 1
+   * - the committed script (dc29be7): elaboration in a process of its own, synthesis with ``YOSYS_MAX_THREADS=1``
+     - 4
+     - 1 (99,195 cells), and the same elaborated RTLIL in all four
+
+Design dumps taken after each step of four runs of the old script were the same after elaboration and after the generic synthesis, and first differed after the register naming step (``splitnets``, ``rename``, ``opt -purge``).
+The threaded passes alone do not explain it, since one thread still gave three netlists in three runs; the elaboration leaves state in the process that the dumps do not show and that later passes depend on.
+So the RTL is now elaborated by flow/synth_read.tcl in a Yosys process of its own, which writes RTLIL, and synthesis reads that in a second process on one thread (dc29be7).
+The new script maps the same RTL to 99,195 cells, against 98,671 with the old one, with the same 20,197 flops, clock gates, macros and tie cells and 324 more buffers.
+The synthesis takes about 175 s instead of 105 s.
+
+The placement stages repeat at a fixed thread count: K1 (below), run at 11 threads from V1's stitched database, read exactly V1's figures after placement (WNS -12.3 ps, TNS -384.3 ps) and after the repair on the tree (-115.4 ps, TNS -6,059.4 ps).
+
+K1: tie cells, and margins on the repair at global route
+--------------------------------------------------------
+
+V1's worst slew misses at sign-off sat on one net: synthesis leaves a single tie-low cell (``hilomap -singleton``), and its net reached 122 pins in all six fetch units and the coalescer (96 tag macro data pins, 22 buffers and four ``u_coalescer.bank_higher`` flops), 636 fF in all, with a slew of 3.5 ns at every corner.
+The resizer leaves nets from tie cells alone, so no repair had touched it.
+26 of V1's 169 slew misses at SS, and its worst four (3.3 to 3.5 ns), were loads of that net.
+The placement repair now gives every tie load a tie cell of its own (``repair_tie_fanout``, c5d6283).
+
+K1 took V1's stitched database (8fa99f1, 11 threads, as V1) through the tree to global route with that change and two more at global route: ``repair_design`` with 20% slew and capacitance margins, because run G1 found nets of 10 to 40 fF about 15% heavier once routed than on the estimate, and with the placement's wire length limit of 80 um, for V1's bank read stretch of 103.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - V1
+     - K1
+   * - tie cells after placement repair
+     - 1 tie-low, 1 tie-high
+     - 123 tie-low, 7 tie-high (122 and 6 added)
+   * - placement, setup WNS and TNS
+     - -12.3 ps, -384.3 ps
+     - -12.3 ps, -384.3 ps
+   * - after the repair on the tree
+     - -115.4 ps, TNS -6,059.4 ps
+     - -115.4 ps, TNS -6,059.4 ps
+   * - global route before its repairs, setup and FF hold
+     - -230.1 ps, TNS -118.0 ns; -68.5 ps
+     - -207.2 ps, TNS -131.6 ns; -47.4 ps
+   * - slew misses on the same estimate, before the repairs (a probe outside the repository)
+     - 682, the worst four the tie net's flops at 3.3 to 3.5 ns, 26 on the tie net
+     - 652, none on a tie net, the worst the ring node's clock gate enables at 1.04 ns
+   * - slew misses after the repairs, same probe
+     - 37, of them 26 on the tie net
+     - not reached
+
+The tie cells change nothing in timing before the global route, and the balance and the global route then differ from V1's because the route is no longer the same.
+
+K1 was stopped after 40 minutes in its ``repair_design`` at global route, with no line written since its start.
+A stack of the process showed the resizer making a repeater for a long wire and, for its parasitics, running the global router again on the changed nets (``RepairDesign::repairNetWire``, ``makeRepeater``, ``EstimateParasitics::ensureWireParasitic``, ``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::run``).
+Each repeater thus costs a global route, and with the wire length limit and the margins the repair has far more nets to take than V1's 148.
+Neither margin nor the wire length limit is in the flow; the first try of K2 (below) stopped at the same place and was restarted without them.
+
+K2 and K3: reset copies, and a setup margin at global route
+-----------------------------------------------------------
+
+V1's sign-off found 219 of its 1,414 failing setup endpoints, and its worst path (-132.0 ps to ``u_store_control.gen_counter[5].count_q[19]_reg``), behind the single flop ``u_core_reset.rst_reg``, whose buffer tree reached every unit.
+The RTL now copies that flop once for each unit that it resets, nine in all, each kept through synthesis (9a21e00).
+
+K2 is a new build folder at 8 threads from the RTL of 9a21e00 with the flow of c5d6283 (the new synthesis script and the tie cells).
+Its first try carried K1's margins at global route and was stopped in the same ``repair_design`` after 20 minutes.
+It was then run again from its tree database with the stock ``repair_design`` and one change: the setup repair at global route works to a margin of 25 ps, because G1 found 856 of R2's 1,016 failing endpoints passing on the global-route estimate.
+K3 is the same tree database through the stock global route stage of c7d69d8, which is main's flow, so that the margin is judged against it.
+The stages before the setup repair are the same in K2 and K3, line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (stage log lines)
+     - V1
+     - K3 (K2 where it differs)
+   * - synthesis
+     - 98,671 cells
+     - 98,950 cells
+   * - placement
+     - WNS -12.3 ps, TNS -384.3 ps
+     - WNS -21.6 ps, TNS -300.0 ps
+   * - after the repair on the tree
+     - -115.4 ps, TNS -6,059.4 ps
+     - -103.1 ps, TNS -1,346.8 ps
+   * - balance: branch means after tapping, target, branches still late
+     - 481.2 to 645.4 ps, 572.5 ps, 107
+     - 468.2 to 608.5 ps, 537.6 ps, 62
+   * - global route before its repairs, setup and FF hold
+     - -230.1 ps, TNS -118.0 ns; -68.5 ps
+     - -289.3 ps, TNS -31.1 ns; -43.0 ps
+   * - ``repair_design`` at global route
+     - 148 nets, 243 buffers
+     - 133 nets, 184 buffers
+   * - setup repair, resizer's last line
+     - -68.9 ps over 33 endpoints
+     - -49.3 ps over 12 endpoints, TNS -420.5 ps (K2 with the 25 ps margin: -49.2 ps over 51 endpoints, TNS -580.2 ps)
+   * - hold repair
+     - 1,133 endpoints, 1,716 buffers
+     - 1,179 endpoints, 1,320 buffers
+   * - after the repairs and the route of the changed nets
+     - -69.8 ps, TNS -2,241.9 ps; hold +10.4 ps at SS, -0.5 ps at FF
+     - -49.2 ps, TNS -495.0 ps; hold +6.7 ps at SS, -6.1 ps at FF (TNS -10.3 ps)
+   * - design area, overflow
+     - 49,469 um2, none
+     - 49,150 um2, none
+
+The reset copies take the reset paths out of the critical set.
+On the global-route estimate after the repairs (a probe outside the repository, flow constraints, slow corner), V1's single reset flop has 0.9 ps of setup slack to its worst endpoint, and sign-off found -132.0 ps there once routed; K3's nine copies have 162.3 to 522.4 ps (the fetch unit copies 162.3 to 363.4 ps, the store control's 266.0 ps).
+The worst endpoint after K3's setup repair is the enable of ``u_fetch3.u_gate_skid.u_icg``, the clock gate enable class that D1 to R2 also ended on.
+K3's global route took 50 minutes.
+The margin of K2 gave no better worst slack and left more failing endpoints at the end of its setup repair, so it is not in the flow.
+K3 has not been routed; whether its 20 ps gain at global route survives extraction is not known.

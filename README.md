@@ -18,12 +18,21 @@ The design is **not signed off**.
 **Release 1.0** is commit 8fa99f1, tagged `v1.0`.
 Its release build, pass V1, is `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of that commit with an empty build folder (runs/v1_release.rst, runs/signoff.csv).
 It ended SIGNOFF OPEN with 25 checks passed and slack, clocks and electrical open, each under its pending row, and every figure in the targets table below is V1's unless another run is named.
-The commits after 8fa99f1 change records, documents and the script that writes the timing model table of the integration notes, and no design or flow file.
 
 V1 did not repeat pass R2, the previous routed design, although both were built from the same committed RTL and flow.
 Synthesis named some merged nets differently (354 of 624,499 netlist lines), every later stage followed a different path, and V1's hold repair at global route put in 1,716 buffers against R2's 561.
 V1 is worse on setup (-132.0 ps against -85.3 ps) and clock slew, and better on outputs, port skew and hold at SS (runs/v1_release.rst).
-The cause inside synthesis has not been found, so a clean rebuild of release 1.0 can differ from V1's figures.
+A clean rebuild of release 1.0 can therefore differ from V1's figures.
+
+**After release 1.0** the following changed on main, and no routed pass has been made of it yet (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst):
+- synthesis repeats exactly (dc29be7): the RTL is elaborated in a Yosys process of its own and synthesised in a second one on a single thread, after the old script gave two to four different netlists in every three or four runs from identical inputs (run Y1); the placement stages already repeat at a fixed thread count;
+- every tie load gets a tie cell of its own in the placement repair (c5d6283), because V1's single tie-low net made 26 of its 169 slew misses at SS, the worst four at 3.3 to 3.5 ns;
+- the core reset's second flop is copied for each of the nine units that it resets (9a21e00), because 219 of V1's 1,414 failing setup endpoints, its worst path among them, started at the one flop;
+- the bus plan lets the return bus use M7 (50cc97d) and the coalescer's credit flops lie between the centre and their cluster (c7d69d8), each with its reason in doc/bus_plan.rst.
+
+Run K3 took main's flow of c7d69d8 through global route at 8 threads: after the repairs there it reads setup -49.2 ps (TNS -495.0 ps) and FF hold -6.1 ps with 1,320 hold buffers, against V1's -69.8 ps (TNS -2,241.9 ps), -0.5 ps and 1,716, with no overflow, and the nine reset copies keep 162 to 522 ps of slack where V1's single flop kept 0.9 ps.
+K3 has not been routed, so none of this is a sign-off figure.
+Repair margins at global route were tried in K1 and K2 and are not in the flow: the repair there routes again for every repeater, which stopped K1 after 40 minutes, and a 25 ps setup margin gave no better worst slack.
 
 **RTL freeze** was declared at 29a2cc0.
 One change has been made since, for a reason from the bench: a miss could wait behind later misses of its own cluster (469 cycles in the fairness run), since a fetch unit sent its misses in entry order.
@@ -34,6 +43,8 @@ Closed:
 - both Murphi models pass (`make model`), the fetch pipeline model follows the fetch unit as built (write buffer, command cycles, oldest-first send), and every model variant fails with its own message (`make model-variants`);
 - every bench run passes on the RTL of 0b435f0, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 17 of 20 in control logic;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
+- the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V1 places 123,110, and sign-off's size check passes with 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits;
+- synthesis repeats exactly from identical inputs at dc29be7 and later (run Y1);
 - on V1 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass;
 - on V1 (the steps of `make signoff`): the scan shift run (16 chains, 1,995 bits), the four-state run, the floorplan check (0 of 1,665 M7 signal wire positions on reserved tracks) and the SLVT check (2.6%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
 
@@ -43,9 +54,8 @@ Open, each with its figure in signoff/pending (runs/closure_attempts.rst lists t
 - electrical: 169 pins over the slew limit at SS (worst 3.52 ns at `u_coalescer.bank_higher[1][1]_reg/D`); every scan port meets a buffer;
 - the post-route ECO stage, now off by default, has never produced a routed result (E2 killed for memory, E3 and E4 stopped by DRT-1231 on pins of untouched nets, E5 stopped by GRT-0228 in the resizer's incremental global route; runs/e2_e3_post_route_eco.rst);
 - the clock tree is over its own budgets: spread 136.6 ps and insertion 625.1 ps at the slow corner, extracted, against 94.3 and 565.8 ps (`make clock_report`);
-- the bus plan check fails on V1 with five items: four bank read stretches of 103.2 um (one net, `wire19514` to `u_crossbar.gen_station[3].data_q[125]_reg`) against 100 um, and one return bus net with 22.2 um on M7, off the plan's layers;
-- the cell count: the specification plans about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size), against the requirements' 49,000; V1 places 123,110;
-- a clean rebuild is not repeatable, because synthesis names some merged nets differently from run to run (runs/v1_release.rst).
+- the bus plan check fails on V1's final database with four items, all one bank read stretch of 103.2 um (`wire19514` to `u_crossbar.gen_station[3].data_q[125]_reg`) against 100 um; under the plan of 50cc97d, which lets the return bus use M7, V1's return net with 22.2 um on M7 passes;
+- release 1.0 itself was built with the old synthesis script, so a clean rebuild of 8fa99f1 can still differ from V1's figures.
 
 ## Targets
 

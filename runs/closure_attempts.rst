@@ -466,6 +466,8 @@ The check's results by pass:
 The layer miss was closed by rewriting the plan's return row to what the router does (50cc97d), since the router cannot be given a layer range for chosen nets, and a return leg on M7 is no slower: every return data bit keeps at least 556 ps of setup slack at SS on V1's routed database.
 The return bus may now use M2 to M7, and the check on V1's final database passes every layer item and fails only on the bank read stretch (four failures, one net).
 Two attempts were made on the stretch limit (the stretch step, run in E3 and E5, and the wire length limit at global route in K1), and the check has measured neither, so this target has two attempts recorded.
+K3, main's flow at c7d69d8, holds the whole plan on its global-route database (longest bank read stretch 92.0 um, bank 1 ``rd_out[99]``), through a new placement rather than a change aimed at the stretch.
+A stretch depends on cell positions alone, which detailed routing does not move: V1's global-route database already showed the 103.2 um stretch that its final database failed on.
 D1's long stretch went away in R2 through R1's new placement, not through a change aimed at it.
 The layer failures of B4 were cleared by rewriting the plan's layer rows from B4's routed design (0 of 14,778 bus nets off their layers, README.md, Status), and no run record describes that change.
 This OpenROAD gives no net a layer range of its own (README.md, Status), and the records name no fix for ``net19913``. For the stretch step, E5's record names one: it should take only the planned buses' nets.

@@ -431,7 +431,7 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
    * - K2
      - RTL of 9a21e00, flow of c5d6283 with a 25 ps setup margin at global route (not on main)
-     - global route
+     - global route; stopped in its hold repair, once its setup repair had ended
      - -49.2 (setup repair's last line)
      - -580
      - not reported at the setup repair's end

@@ -143,5 +143,6 @@ The reset copies take the reset paths out of the critical set.
 On the global-route estimate after the repairs (a probe outside the repository, flow constraints, slow corner), V1's single reset flop has 0.9 ps of setup slack to its worst endpoint, and sign-off found -132.0 ps there once routed; K3's nine copies have 162.3 to 522.4 ps (the fetch unit copies 162.3 to 363.4 ps, the store control's 266.0 ps).
 The worst endpoint after K3's setup repair is the enable of ``u_fetch3.u_gate_skid.u_icg``, the clock gate enable class that D1 to R2 also ended on.
 K3's global route took 50 minutes.
-The margin of K2 gave no better worst slack and left more failing endpoints at the end of its setup repair, so it is not in the flow.
+The margin of K2 gave no better worst slack and left more failing endpoints at the end of its setup repair, so it is not in the flow, and K2 was stopped in its hold repair.
 K3 has not been routed; whether its 20 ps gain at global route survives extraction is not known.
+The bus plan check passes on K3's global-route database, every bus within its stretch limit (bank read longest 92.0 um), where V1's global-route database already failed on the 103.2 um stretch of its final one.

@@ -30,7 +30,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=latency", "+test=workload", "+test=core_reset", "+test=ring_reset",
-                 "+test=backpressure", "+test=locks", "+test=replacement", "+test=ring", "+test=banks",
+                 "+test=backpressure,full_table", "+test=locks", "+test=replacement", "+test=ring", "+test=banks,bank_turns",
                  "+test=mixed +seed=1", "+test=mixed +seed=2",
                  "+test=fairness,miss_order"]
   },

@@ -2809,6 +2809,118 @@ module litija_isc_tb;
     end
   endtask
 
+  // Two clusters hold wake_ready low over eight and six misses in one bank, which fills that bank's line table
+  // with lines that cannot be read and leaves no other station head in the bank. A third cluster, with its fill
+  // credits used up, misses on one of those lines and then on a line of another bank. The first miss joins its
+  // entry and leaves the station, so once the cluster takes its fills again both lines must arrive while the
+  // table stays full.
+  task automatic full_table_join(input int joiner, input int bank);
+    int holder [2];
+    int held_fill [2][8];
+    int own_fill [8];
+    int tag;
+    int joined;
+    int other;
+    int waited;
+    holder[0] = (joiner + 1) % CLUSTERS;
+    holder[1] = (joiner + 2) % CLUSTERS;
+    tag = joiner < 4 ? 2 : 5;
+    for (int h = 0; h < 2; h++) begin
+      wake_mode[holder[h]] = LOW;
+      for (int k = 0; k < 8 - 2 * h; k++) begin
+        held_fill[h][k] = fill_seq[holder[h]][k];
+        direct(holder[h], k, make_line(tag + h, bank + 4 * k));
+      end
+      cycles(30);
+    end
+
+    // five held fills of its own take every fill credit of the joining cluster
+    wake_mode[joiner] = LOW;
+    for (int t = 2; t < 7; t++) begin
+      own_fill[t] = fill_seq[joiner][t];
+      direct(joiner, t, make_line(9, (bank + 2) % 4 + 4 * (t - 2)));
+    end
+    cycles(30);
+    joined = make_line(tag, bank + 4 * 6);
+    other = make_line(8, (bank + 1) % 4 + 4 * joiner);
+    own_fill[0] = fill_seq[joiner][0];
+    own_fill[1] = fill_seq[joiner][1];
+    direct(joiner, 0, joined);
+    direct(joiner, 1, other);
+    cycles(30);
+    wake_mode[joiner] = HIGH;
+
+    waited = 0;
+    while ((fill_seq[joiner][0] == own_fill[0] || fill_seq[joiner][1] == own_fill[1]) && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 300)
+      fail($sformatf("cluster%0d misses behind a join into the full table of bank %0d not filled while cluster%0d and cluster%0d hold wake_ready low",
+                     joiner + 1, bank, holder[0] + 1, holder[1] + 1));
+    else
+      $display("cluster%0d join into the full table of bank %0d and the miss behind it: both filled within %0d cycles",
+               joiner + 1, bank, waited);
+    for (int t = 2; t < 7; t++)
+      wait_fill(joiner, t, own_fill[t], "fills held by the joining cluster");
+
+    for (int h = 0; h < 2; h++)
+      wake_mode[holder[h]] = HIGH;
+    for (int h = 0; h < 2; h++)
+      for (int k = 0; k < 8 - 2 * h; k++)
+        wait_fill(holder[h], k, held_fill[h][k], "fills held over a full bank table");
+    drain("join into a full bank table");
+  endtask
+
+  task automatic run_full_table();
+    for (int c = 0; c < cluster_count; c++)
+      ring_invalidate(c, "full table");
+    for (int joiner = 0; joiner < cluster_count; joiner++)
+      full_table_join(joiner, joiner % 4);
+  endtask
+
+  // A cluster holds wake_ready low over five fills, so that its next four misses, one in each bank, wait in the
+  // four line tables with no fill credit. When it takes its fills again, all four banks want the cluster in the
+  // same cycle. The banks take turns by rotating priority, so over bursts released on four consecutive cycle
+  // phases every bank must deliver the first of the four fills at least once.
+  task automatic run_bank_turns();
+    int first_count [4];
+    int held_fill [9];
+    int c;
+    int tag;
+    int first;
+    for (int k = 0; k < cluster_count; k++)
+      ring_invalidate(k, "bank turns");
+    for (int b = 0; b < 4; b++)
+      first_count[b] = 0;
+    for (int burst = 0; burst < 8; burst++) begin
+      c = burst % CLUSTERS;
+      tag = 10 + burst / CLUSTERS;
+      wake_mode[c] = LOW;
+      for (int t = 0; t < 9; t++) begin
+        held_fill[t] = fill_seq[c][t];
+        direct(c, t, t < 5 ? make_line(tag, 40 + t) : make_line(tag, 48 + t - 5));
+      end
+      cycles(40);
+      while (edge_count % 4 != burst % 4)
+        cycles(1);
+      wake_mode[c] = HIGH;
+      for (int t = 0; t < 9; t++)
+        wait_fill(c, t, held_fill[t], "bank turns");
+      first = 0;
+      for (int b = 1; b < 4; b++)
+        if (last_fill_edge[c][5 + b] < last_fill_edge[c][5 + first])
+          first = b;
+      first_count[first]++;
+      $display("bank turns: cluster%0d fills from banks 0 to 3 at edges %0d %0d %0d %0d", c + 1,
+               last_fill_edge[c][5], last_fill_edge[c][6], last_fill_edge[c][7], last_fill_edge[c][8]);
+      drain("bank turns");
+    end
+    for (int b = 0; b < 4; b++)
+      if (first_count[b] == 0)
+        fail($sformatf("bank %0d never delivered the first of four fills that met at one cluster in 8 bursts", b));
+  endtask
+
   // test selection; several tests, separated by commas, run one after the other
   initial begin
     string tests [$];
@@ -2837,6 +2949,8 @@ module litija_isc_tb;
         "mixed": run_mixed();
         "fairness": run_fairness();
         "miss_order": run_miss_order();
+        "full_table": run_full_table();
+        "bank_turns": run_bank_turns();
         default: fail($sformatf("unknown test '%s'", tests[k]));
       endcase
       drain({"end of ", tests[k]});

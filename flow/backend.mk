@@ -28,6 +28,9 @@ export SETUP_TNS_PERCENT := 100
 # routing
 export CLOCK_LAYERS := M4-$(MAX_ROUTING_LAYER)
 export GRT_ADJUSTMENT := 0.25
+# Nets of 10 to 40 fF carry about 15% more capacitance once routed than on the
+# global-route estimate (run G1), so the repair there keeps 20% in hand.
+export GRT_SLEW_MARGIN := 20
 export DRT_END_ITERATION := 64
 
 # hand-off
@@ -127,7 +130,7 @@ clock_report:
 
 # routing
 $(BE)/5_1_grt.stamp: $(BE)/4_4_balance.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/global_route.tcl $(BE_TIMING),$(BE_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
+	$(call stamp,$< $(BE_FLOW)/global_route.tcl $(BE_TIMING),$(BE_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(GRT_SLEW_MARGIN) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_CELLS) $(MAX_BUFFER_PERCENT))
 # The stage writes its unrepaired database on the way; a missing one is made
 # by running the whole stage.
 $(BE)/5_1_grt_unrepaired.odb:

@@ -43,7 +43,7 @@ Setup and hold figures over the whole design include paths at the SRAM macros, w
    * - signal slew at SS
      - 0.32 ns
      - 152 pins over, worst 3.061 ns (R2, sign-off)
-     - three distinct changes (D1, the ECO repair of E1 to E5, and K1's tie cells and margins), of which only D1's was routed
+     - four distinct changes (D1, the ECO repair of E1 to E5, K1's tie cells and K4's margins), of which only D1's was routed
    * - clock tree budgets
      - spread 94.3 ps, insertion 565.8 ps at SS
      - 175.4 and 637.9 ps (R2, extracted). D1 read 145.5 and 615.6 ps
@@ -355,11 +355,15 @@ R2 made no change aimed at these pins. B4's sign-off found 387 at SS, worst 2.45
      - e2_e3_post_route_eco.rst
    * - K1
      - A tie cell for every tie load in the placement repair (c5d6283): V1's single tie-low net reached 122 pins and made 26 of its 169 misses at SS, the worst four at 3.3 to 3.5 ns. With it, ``repair_design`` at global route with 20% slew and capacitance margins, because G1 found long nets about 15% heavier once routed.
-     - On the global-route estimate before the repairs, 652 slew misses with none on a tie net, against 682 with 26 on the tie net (V1). The margins were not measured: the repair at global route runs the global router again for every repeater and had written nothing after 40 minutes, so it was stopped. The tie cells are in the flow, the margins are not. Not routed.
+     - On the global-route estimate before the repairs, 652 slew misses with none on a tie net, against 682 with 26 on the tie net (V1). The margins were not measured: the repair at global route runs the global router again for every repeater and had written nothing after 40 minutes, so it was stopped. The tie cells are in the flow, and the margins came in later without the wire length limit (K4). Not routed.
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - K4
+     - The 20% slew and capacitance margins of K1 at global route without its wire length limit, whose repeaters were what made K1's repair slow (21606f4).
+     - 343 nets repaired against 133 (K3), in about 10 minutes, at no cost in setup or hold that the global route shows; no slew miss left on the estimate in either. In the flow for the next pass. Not yet routed.
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
 
-Three distinct changes are recorded against the slew misses themselves: the repair at global route (D1), the ECO stage's repair (E1 to E5) and the tie cells with repair margins (K1).
-Only the first has a routed result, the ECO rows are one change run on three designs, and K1's tie cells remove the worst 26 misses on the estimate but have not been routed.
+Four distinct changes are recorded against the slew misses themselves: the repair at global route (D1), the ECO stage's repair (E1 to E5), the tie cells (K1) and the margins at global route (K4).
+Only the first has a routed result, the ECO rows are one change run on three designs, and the tie cells and margins are in the flow but have not been routed.
 The pins left are long nets that the repair at global route leaves. The fix named is the ECO stage, which needs a route that ends within a session, and a route whose first pass does not work over the whole die would make it affordable, but none has been found in this OpenROAD (E5).
 
 Clock tree budgets

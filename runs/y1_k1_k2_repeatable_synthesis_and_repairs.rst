@@ -88,7 +88,7 @@ The tie cells change nothing in timing before the global route, and the balance 
 K1 was stopped after 40 minutes in its ``repair_design`` at global route, with no line written since its start.
 A stack of the process showed the resizer making a repeater for a long wire and, for its parasitics, running the global router again on the changed nets (``RepairDesign::repairNetWire``, ``makeRepeater``, ``EstimateParasitics::ensureWireParasitic``, ``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::run``).
 Each repeater thus costs a global route, and with the wire length limit and the margins the repair has far more nets to take than V1's 148.
-Neither margin nor the wire length limit is in the flow; the first try of K2 (below) stopped at the same place and was restarted without them.
+The wire length limit is not in the flow, and the margins came in alone after K4 (below); the first try of K2 stopped at the same place and was restarted without them.
 
 K2 and K3: reset copies, and a setup margin at global route
 -----------------------------------------------------------
@@ -146,3 +146,37 @@ K3's global route took 50 minutes.
 The margin of K2 gave no better worst slack and left more failing endpoints at the end of its setup repair, so it is not in the flow, and K2 was stopped in its hold repair.
 K3 has not been routed; whether its 20 ps gain at global route survives extraction is not known.
 The bus plan check passes on K3's global-route database, every bus within its stretch limit (bank read longest 92.0 um), where V1's global-route database already failed on the 103.2 um stretch of its final one.
+
+K4: a slew margin at global route, without the wire length limit
+----------------------------------------------------------------
+
+K1's stack showed the time going into repeaters for long wires, so K4 keeps only the margins: K3's tree database through the global route stage with ``repair_design -slew_margin 20 -cap_margin 20`` (``GRT_SLEW_MARGIN``), for the nets that the estimate passes and extraction does not.
+V1's estimate after its repairs showed 37 slew misses, 26 of them on the tie net, where its sign-off found 169.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage log lines, global route stage)
+     - K3
+     - K4
+   * - ``repair_design``
+     - 133 nets, 184 buffers, about 5 minutes
+     - 343 nets, 439 buffers and 200 cells resized, about 10 minutes
+   * - after ``repair_design``
+     - -225.5 ps, TNS -29.8 ns
+     - -240.5 ps, TNS -29.4 ns
+   * - setup repair, resizer's last line
+     - -49.3 ps over 12 endpoints
+     - -50.0 ps over 12 endpoints
+   * - hold repair
+     - 1,320 buffers
+     - 1,383 buffers
+   * - after the repairs
+     - -49.2 ps, TNS -495.0 ps; FF hold -6.1 ps
+     - -49.9 ps, TNS -514.2 ps; FF hold -6.2 ps
+   * - slew misses on the estimate after the repairs (the probe of K1)
+     - none listed
+     - none listed
+
+The margin costs nothing that the global route can see, and what it gains can only be seen once routed, so it is in the flow from 21606f4 for the next pass.
+K4's detailed routing was started at 11 threads after its global route; its result is not part of this record.

@@ -28,15 +28,19 @@ A clean rebuild of release 1.0 can therefore differ from V1's figures.
 - synthesis repeats exactly (dc29be7): the RTL is elaborated in a Yosys process of its own and synthesised in a second one on a single thread, after the old script gave two to four different netlists in every three or four runs from identical inputs (run Y1); the placement stages already repeat at a fixed thread count;
 - every tie load gets a tie cell of its own in the placement repair (c5d6283), because V1's single tie-low net made 26 of its 169 slew misses at SS, the worst four at 3.3 to 3.5 ns;
 - the core reset's second flop is copied for each of the nine units that it resets (9a21e00), because 219 of V1's 1,414 failing setup endpoints, its worst path among them, started at the one flop;
-- the bus plan lets the return bus use M7 (50cc97d) and the coalescer's credit flops lie between the centre and their cluster (c7d69d8), each with its reason in doc/bus_plan.rst.
+- the bus plan lets the return bus use M7 (50cc97d) and the coalescer's credit flops lie between the centre and their cluster (c7d69d8), each with its reason in doc/bus_plan.rst;
+- `repair_design` at global route keeps a 20% slew and capacitance margin (21606f4), for the long nets that the estimate passes and extraction does not;
+- two tests answer two surviving mutants (a1cf014).
 
 Run K3 took main's flow of c7d69d8 through global route at 8 threads: after the repairs there it reads setup -49.2 ps (TNS -495.0 ps) and FF hold -6.1 ps with 1,320 hold buffers, against V1's -69.8 ps (TNS -2,241.9 ps), -0.5 ps and 1,716, with no overflow, and the nine reset copies keep 162 to 522 ps of slack where V1's single flop kept 0.9 ps.
 K3 has not been routed, so none of this is a sign-off figure.
-Repair margins at global route were tried in K1 and K2 and are not in the flow: the repair there routes again for every repeater, which stopped K1 after 40 minutes, and a 25 ps setup margin gave no better worst slack.
+At global route the wire length limit is not in the flow, because the repair there routes again for every repeater, which stopped K1 after 40 minutes, and neither is a 25 ps setup margin, which gave no better worst slack (K2); the 20% slew and capacitance margin is (21606f4), since K4 showed it costing nothing there.
 
 **RTL freeze** was declared at 29a2cc0.
-One change has been made since, for a reason from the bench: a miss could wait behind later misses of its own cluster (469 cycles in the fairness run), since a fetch unit sent its misses in entry order.
+Two changes have been made since, each for a reason from a report.
+A miss could wait behind later misses of its own cluster (469 cycles in the bench's fairness run), since a fetch unit sent its misses in entry order.
 Misses now leave oldest first (0b435f0), the interface states the order rule, every bench run checks it at each fill, and `test=miss_order` fails on the old order; the fairness run's longest wait fell to 54 cycles.
+The core reset's second flop is copied for each unit (9a21e00), for the setup paths of V1's sign-off named above.
 
 Closed:
 - specification, interface, design review, bus plan, integration notes and the generated pin order in doc/;

@@ -45,21 +45,21 @@ The core reset's second flop is copied for each unit (9a21e00), for the setup pa
 Closed:
 - specification, interface, design review, bus plan, integration notes and the generated pin order in doc/;
 - both Murphi models pass (`make model`), the fetch pipeline model follows the fetch unit as built (write buffer, command cycles, oldest-first send), and every model variant fails with its own message (`make model-variants`);
-- every bench run passes on the RTL of 9a21e00, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,mutants,coverage` on the testbench of this commit); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
+- every bench run passes on the RTL of 9a21e00, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,mutants,coverage` on the testbench of a1cf014); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V1 places 123,110, and sign-off's size check passes with 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits;
 - synthesis repeats exactly from identical inputs at dc29be7 and later (run Y1);
 - on V1 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass;
 - on V1 (the steps of `make signoff`): the scan shift run (16 chains, 1,995 bits), the four-state run, the floorplan check (0 of 1,665 M7 signal wire positions on reserved tracks) and the SLVT check (2.6%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
 
-Open, each with its figure in signoff/pending (runs/closure_attempts.rst lists the attempts on each):
+Open (the sign-off items each with its figure in signoff/pending, and runs/closure_attempts.rst lists the attempts on each):
 - setup -132.0 ps at SS (1,400 endpoints; worst from the core reset register `u_core_reset.rst_reg` through its buffer tree to the store control's counters), outputs -14.1 ps (14, `cluster5_rsp_line`) and hold -18.9 ps at FF (173 endpoints) and -4.5 ps at TT (1); on R2's routed netlist 856 of the 1,016 failing endpoints among the 3,000 worst pass on the global-route estimate, because long nets carry about 15% more capacitance once routed (runs/g1_estimate_correlation.rst);
 - clocks: port registers up to 64.5 ps from their mean (103 of 3,612 over 47.2 ps) and 23 clock pins over the 60 ps slew at TT (worst 119.9 ps);
-- electrical: 169 pins over the slew limit at SS (worst 3.52 ns at `u_coalescer.bank_higher[1][1]_reg/D`); every scan port meets a buffer;
+- electrical: 169 pins over the slew limit at SS (worst 3.52 ns at `u_coalescer.bank_higher[1][1]_reg/D`; 26 of them, the worst four among them, on the single tie-low net that c5d6283 splits); every scan port meets a buffer;
 - the post-route ECO stage, now off by default, has never produced a routed result (E2 killed for memory, E3 and E4 stopped by DRT-1231 on pins of untouched nets, E5 stopped by GRT-0228 in the resizer's incremental global route; runs/e2_e3_post_route_eco.rst);
 - the clock tree is over its own budgets: spread 136.6 ps and insertion 625.1 ps at the slow corner, extracted, against 94.3 and 565.8 ps (`make clock_report`);
 - the bus plan check fails on V1's final database with four items, all one bank read stretch of 103.2 um (`wire19514` to `u_crossbar.gen_station[3].data_q[125]_reg`) against 100 um; under the plan of 50cc97d, which lets the return bus use M7, V1's return net with 22.2 um on M7 passes;
-- release 1.0 itself was built with the old synthesis script, so a clean rebuild of 8fa99f1 can still differ from V1's figures.
+- release 1.0 itself was built with the old synthesis script, so a clean rebuild of 8fa99f1 can still differ from V1's figures;
 - the testbench leaves six mutants of the draw on 9a21e00 alive, each judged by reasoning alone, not by a proof of sign-off's: two that a Yosys equivalence run of the coalescer found to change nothing (`station_higher_next` for clusters 3 and 1, and the bypass during a write to bank 1), two reset values that are never read (`entry_uncached` of fetch unit 5, the store control's `cmd_op`), a half-cycle early load of fetch unit 3's miss entry 7, whose line and mask are read only once the entry is valid, and a hit reply clearing its thread's pending bit, which only two requests from one thread at once would show, and the interface forbids that;
 - `test=backpressure` says that twelve misses fill bank 0's line table, but by reasoning on the miss table only three lines reach it, so its full-table case does not test a full table (`test=full_table` does); `test=bank_turns` releases its bursts on four cycle phases, which assumes that the bank priority rotates every cycle.
 

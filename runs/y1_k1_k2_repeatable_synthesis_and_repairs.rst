@@ -46,7 +46,7 @@ So the RTL is now elaborated by flow/synth_read.tcl in a Yosys process of its ow
 The new script maps the same RTL to 99,195 cells, against 98,671 with the old one, with the same 20,197 flops, clock gates, macros and tie cells and 324 more buffers.
 The synthesis takes about 175 s instead of 105 s.
 
-The placement stages repeat at a fixed thread count: K1 (below), run at 11 threads from V1's stitched database, read exactly V1's figures after placement (WNS -12.3 ps, TNS -384.3 ps) and after the repair on the tree (-115.4 ps, TNS -6,059.4 ps).
+The placement stages repeat at a fixed thread count: K1 (below), run at 11 threads from V1's stitched database with only the tie cells added, read exactly V1's figures after placement (WNS -12.3 ps, TNS -384.3 ps) and after the repair on the tree (-115.4 ps, TNS -6,059.4 ps). No byte comparison of the databases was made.
 
 K1: tie cells, and margins on the repair at global route
 --------------------------------------------------------

@@ -10,8 +10,9 @@ It did not repeat R2
 Synthesis read the same inputs (the synthesis stamp is R2's) and wrote a netlist with the same cell count, 98,671, but not the same text.
 354 of its 624,499 lines differ, all in which name a merged net keeps (``u_fetch1.short_taken[7]`` in R2, ``u_fetch4.short_taken[7]`` in V1).
 Every later stage therefore started from a different floorplan stamp, and the placement came out differently (WNS -12.3 ps against R1's -15.3 ps).
-The cause inside synthesis was not looked into.
-Until it is found, a rebuild at a fixed thread count repeats a pass only from its own synthesis netlist, and a clean rebuild of release 1.0 can differ from V1's figures.
+The cause inside synthesis was not looked into in this run.
+Run Y1 later found it in the threaded abc and opt passes and in state that the elaboration leaves in the process, and the synthesis script of dc29be7 repeats exactly (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst).
+Release 1.0 was built with the old script, so a clean rebuild of 8fa99f1 can still differ from V1's figures.
 
 .. list-table::
    :header-rows: 1

@@ -451,11 +451,11 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
    * - K4
      - 21606f4 (main's flow with the slew margin at global route), K2's tree database
-     - global route with repairs; detailed routing started
-     - -49.9
-     - -514
-     - +6.7 at SS, -6.2 at FF
+     - final database and GDS, without sign-off
+     - -39.2 (final report; -49.9 at global route)
+     - -3,548
+     - -8.4
      - none
-     - not reached
+     - 0 after detailed routing
      - 49,190 with macros (global route)
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst

@@ -179,4 +179,23 @@ V1's estimate after its repairs showed 37 slew misses, 26 of them on the tie net
      - none listed
 
 The margin costs nothing that the global route can see, and what it gains can only be seen once routed, so it is in the flow from 21606f4 for the next pass.
-K4's detailed routing was started at 11 threads after its global route; its result is not part of this record.
+K4 was then routed at 11 threads (``make final`` in its work tree): clean after 9 passes in 143 minutes (53,201 violations after the first pass and 11,789 after the second, against V1's 63,111 and 14,973), peak 43.6 GB, then fill, final database and GDS.
+The flow's final report, on the extracted parasitics of the final stage, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``6_final.log``)
+     - V1
+     - K4
+   * - setup at the slow corner
+     - -132.0 ps, TNS -29,638.2 ps
+     - -39.2 ps, TNS -3,547.9 ps
+   * - hold at the fast corner
+     - -18.9 ps, TNS -1,005.9 ps
+     - -8.4 ps, TNS -60.4 ps
+   * - hold at the slow corner
+     - +0.4 ps
+     - +6.3 ps
+
+V1's final report gave exactly its sign-off figures for setup and FF hold, but K4 has not been through ``signoff run``, so these are not sign-off figures, and its slew, clock and bus plan results were not measured.

@@ -24,7 +24,7 @@ Synthesis named some merged nets differently (354 of 624,499 netlist lines), eve
 V1 is worse on setup (-132.0 ps against -85.3 ps) and clock slew, and better on outputs, port skew and hold at SS (runs/v1_release.rst).
 A clean rebuild of release 1.0 can therefore differ from V1's figures.
 
-**After release 1.0** the following changed on main, and no routed pass has been made of it yet (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst):
+**After release 1.0** the following changed on main, and no release build has been made of it yet (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst):
 - synthesis repeats exactly (dc29be7): the RTL is elaborated in a Yosys process of its own and synthesised in a second one on a single thread, after the old script gave two to four different netlists in every three or four runs from identical inputs (run Y1); the placement stages already repeat at a fixed thread count;
 - every tie load gets a tie cell of its own in the placement repair (c5d6283), because V1's single tie-low net made 26 of its 169 slew misses at SS, the worst four at 3.3 to 3.5 ns;
 - the core reset's second flop is copied for each of the nine units that it resets (9a21e00), because 219 of V1's 1,414 failing setup endpoints, its worst path among them, started at the one flop;
@@ -34,6 +34,7 @@ A clean rebuild of release 1.0 can therefore differ from V1's figures.
 
 Run K3 took main's flow of c7d69d8 through global route at 8 threads: after the repairs there it reads setup -49.2 ps (TNS -495.0 ps) and FF hold -6.1 ps with 1,320 hold buffers, against V1's -69.8 ps (TNS -2,241.9 ps), -0.5 ps and 1,716, with no overflow, and the nine reset copies keep 162 to 522 ps of slack where V1's single flop kept 0.9 ps.
 K3 has not been routed, so none of this is a sign-off figure.
+Run K4 (K3's tree with the slew margin of 21606f4) was routed clean at 11 threads, and the flow's final report on its extracted parasitics reads setup -39.2 ps (TNS -3.5 ns) and FF hold -8.4 ps, against V1's -132.0 ps (TNS -29.6 ns) and -18.9 ps in the same report, which for V1 equalled sign-off; K4 has not been through `signoff run`.
 At global route the wire length limit is not in the flow, because the repair there routes again for every repeater, which stopped K1 after 40 minutes, and neither is a 25 ps setup margin, which gave no better worst slack (K2); the 20% slew and capacitance margin is (21606f4), since K4 showed it costing nothing there.
 
 **RTL freeze** was declared at 29a2cc0.

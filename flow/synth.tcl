@@ -6,10 +6,16 @@ set top [dict get $design top]
 if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
   set top $::env(SYNTH_TOP)
 }
-set out_verilog $::env(SYNTH_VERILOG)
-set out_stat $::env(SYNTH_STAT)
-set work [file rootname $out_verilog]_work
-file mkdir $work
+set out_verilog [file normalize $::env(SYNTH_VERILOG)]
+set out_stat [file normalize $::env(SYNTH_STAT)]
+# The netlist depended on the length of the build folder's path: the same
+# elaborated RTLIL gave one netlist for every path of one length and another
+# for each other length. So this process works inside its work folder and
+# names every file that it reads or hands to abc by a relative name; only the
+# two outputs, written last, keep their full paths.
+file mkdir [file rootname $out_verilog]_work
+cd [file rootname $out_verilog]_work
+set work .
 
 # liberty
 # The kit's Liberty is unpacked into the work folder, so that abc and dfflibmap

@@ -419,6 +419,16 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - not reached
      - 98,671 cells (old script), 99,195 (dc29be7, the same in four of four runs)
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - Y2
+     - 587f03c and the script after it (synthesis only)
+     - synthesis, 14 runs in build folders of 19 to 38 characters
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - 98,950 cells in every run; 587f03c: one netlist for each path length; after: one netlist in six of six
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
    * - K1
      - 8fa99f1 with the tie cells of c5d6283 and margins at global route (not on main), from V1's stitched database
      - global route; stopped in ``repair_design`` at global route after 40 minutes

@@ -199,3 +199,35 @@ The flow's final report, on the extracted parasitics of the final stage, reads:
      - +6.3 ps
 
 V1's final report gave exactly its sign-off figures for setup and FF hold, but K4 has not been through ``signoff run``, so these are not sign-off figures, and its slew, clock and bus plan results were not measured.
+
+Y2: the netlist followed the length of the build folder's path
+----------------------------------------------------------------
+
+Y1's four runs of the committed script used build folders whose paths had the same length.
+Three later syntheses of the same committed inputs (one input stamp, one elaborated RTLIL) gave three different netlists of 98,950 cells each: K3's (build folder ``/work/k4/build/litija_isc``), the release build's (``/work/rel2/build/litija_isc``) and a sign-off checkout's (``/work/k4s/build/litija_isc``).
+Y2 ran the script of 587f03c again, up to five runs side by side, from one elaborated RTLIL in build folders chosen by path length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - build folders (runs)
+     - netlists
+   * - 587f03c
+     - five paths of 19 characters, from two checkouts (5)
+     - 1, none of the three above
+   * - 587f03c
+     - two paths of 26 characters (2)
+     - 1, the sign-off checkout's (also 26 characters)
+   * - 587f03c
+     - a path of 19 characters with 54 more characters in the environment (1)
+     - the 19-character netlist
+   * - work folder as the current folder, relative names (this commit)
+     - paths of 19, 27 (twice) and 38 characters from one checkout, one of 19 from a second checkout and the default build folder of a clone five folders deep (38 characters) (6)
+     - 1
+
+So the old script's netlist depended on the length of the paths that Yosys itself stores: the work folder's Liberty copies, the elaborated RTLIL and the abc script and constraint files, all named under the build folder.
+The length of the environment did not matter, and neither did the characters of a path of equal length.
+The synthesis process now changes into its work folder and names every file that it reads or gives to abc relatively; only its two outputs, written last, keep their full paths (flow/synth.tcl).
+The cell count is unchanged (98,950).
+Builds of any commit before this one repeat only in a build folder whose path has the same length, which for the release build of 587f03c is ``/work/rel2/build/litija_isc`` (27 characters).

@@ -49,7 +49,7 @@ Closed:
 - every bench run passes on the RTL of 9a21e00, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,mutants,coverage` on the testbench of a1cf014); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V1 places 123,110, and sign-off's size check passes with 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits;
-- synthesis repeats exactly from identical inputs at dc29be7 and later (run Y1);
+- synthesis repeats exactly from identical inputs in any build folder since the commit after 587f03c (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
 - on V1 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass;
 - on V1 (the steps of `make signoff`): the scan shift run (16 chains, 1,995 bits), the four-state run, the floorplan check (0 of 1,665 M7 signal wire positions on reserved tracks) and the SLVT check (2.6%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
 

@@ -36,10 +36,10 @@ Clocks and resets
      - scan chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
 
 A reset must be held for at least four cycles of its own clock.
-The internal reset of a domain starts two edges after its reset pin falls and ends two edges after it rises.
+The internal ring reset starts two ``ring_clk`` edges after ``ring_rst_n`` falls and ends two edges after it rises. The internal core reset starts three ``clk`` edges after ``rst_n`` falls and ends three edges after it rises: a two-flop synchroniser, then one copy of its output flop for each unit.
 
 Core reset
-   From the third ``clk`` edge after ``rst_n`` falls, ``req_ready``, ``rsp_valid`` and ``wake_valid`` are 0 on every cluster port, and every outstanding request, reply, miss and fill is dropped.
+   From the fourth ``clk`` edge after ``rst_n`` falls, ``req_ready``, ``rsp_valid`` and ``wake_valid`` are 0 on every cluster port, and every outstanding request, reply, miss and fill is dropped.
    Threads that were parked are never woken, so a cluster must treat all of its threads as free after a core reset.
    Lock bits, cached lines, pseudo-LRU state and miss counters are lost.
    The shared store keeps its contents.

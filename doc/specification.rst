@@ -50,7 +50,7 @@ Units
      - wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
    * - ``sync_cell``, ``reset_sync``
      - as used
-     - two-flop synchroniser of a level, and of a reset; the core reset's second flop is copied once for each unit that it resets (nine copies), so that each copy is placed among its own unit's registers
+     - two-flop synchroniser of a level, and of a reset; the core reset's synchroniser is followed by a third level of nine flops, one for each unit that it resets, so that each is placed among its own unit's registers while the synchroniser's first stage feeds its second stage alone
 
 The SRAM macros register the address on the rising edge and give read data 218 ps after it (typical view).
 On a cycle with ``ce_in`` = 0 the read data holds, and on a write it is undefined, so the logic uses read data only in the cycle after a read.

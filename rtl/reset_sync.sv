@@ -12,12 +12,28 @@ module reset_sync #(
     stage <= ~rst_n;
   end
 
-  // one output flop for each unit
-  // Synthesis merges equal flops, and a single output flop that reached every
-  // unit set the worst setup paths of pass V1, so each copy is kept.
-  for (genvar copy = 0; copy < Copies; copy++) begin : g_copy
-    (* keep *) always_ff @(posedge clk) begin
-      rst[copy] <= stage;
+  if (Copies == 1) begin : g_single
+    always_ff @(posedge clk) begin
+      rst[0] <= stage;
+    end
+  end else begin : g_copies
+    // A synchroniser's first stage may feed its second stage alone: copies of
+    // the second stage could each resolve a metastable first stage
+    // differently and release their units a cycle apart. So the second stage
+    // is one flop, and the copies for the units form a third level.
+    logic settled;
+
+    always_ff @(posedge clk) begin
+      settled <= stage;
+    end
+
+    // one output flop for each unit
+    // Synthesis merges equal flops, and a single output flop that reached
+    // every unit set the worst setup paths of pass V1, so each copy is kept.
+    for (genvar copy = 0; copy < Copies; copy++) begin : g_copy
+      (* keep *) always_ff @(posedge clk) begin
+        rst[copy] <= settled;
+      end
     end
   end
 

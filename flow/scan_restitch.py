@@ -87,7 +87,8 @@ for chain in chains:
     chain["order"] = order
 
 # port buffers
-# Every scan port meets a buffer beside its pin, so that the chip sees one
+# Every port meets a buffer beside its pin (scan ports below, the others after
+# the chains), so that the chip sees one
 # small input load and one strong driver whatever flop ends the chain. They
 # are not kept, since hold repair must be able to buffer behind them.
 port_master = block.getDataBase().findMaster(os.environ["SCAN_PORT_BUFFER"])
@@ -168,6 +169,30 @@ with open(os.environ["SCAN_CHAIN_LIST"], "w") as listing:
                       f"{chain['scan_out']} {inverting}\n")
         for flop in chain["order"]:
             listing.write("  " + flop.getName().replace("\\", "") + "\n")
+
+# every other port that switches
+# Sign-off wants a buffer or pad at each such port. Placement repair buffers
+# most ports for their wire, but not one whose loads sit beside its pin, so K4
+# left four inputs of cluster 6 driving logic. The clocks keep their trees.
+clock_ports = set(os.environ["CLOCK_PORTS"].split())
+scan_ports = {name for chain in chains for name in (chain["scan_in"], chain["scan_out"])}
+data_added = 0
+for port in list(block.getBTerms()):
+    net = port.getNet()
+    if port.getSigType() in ("POWER", "GROUND") or net is None or net.getSigType() == "CLOCK" \
+            or port.getName() in clock_ports:
+        continue
+    if port.getName() in scan_ports:
+        continue
+    inbound = port.getIoType() == "INPUT"
+    if inbound and not any(iterm.isInputSignal() for iterm in net.getITerms()):
+        continue
+    if not inbound and driver(net) is None:
+        continue
+    before = added
+    port_buffer(port, f"port_buffer_{data_added}", inbound)
+    data_added += added - before
+print(f"restitch: {data_added} other port buffers added")
 
 # QN nets that placement made for the chain alone and that now carry nothing
 for net in list(block.getNets()):

@@ -208,6 +208,7 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain.
 Both are active low, asynchronous at the pin and synchronised inside by two flops of their own clock, and each must be held for at least four cycles of that clock.
+The core reset then passes a third level, one flop for each of the nine units that it resets, so it takes effect one ``clk`` edge later than the ring reset does on ``ring_clk``.
 The chip can assert and release them in any order, and either one alone.
 The interface document, section "Clocks and resets", gives what each reset does at the ports.
 
@@ -216,7 +217,7 @@ The interface document, section "Clocks and resets", gives what each reset does 
 
    * - event
      - ports
-   * - third ``clk`` edge after ``rst_n`` falls
+   * - fourth ``clk`` edge after ``rst_n`` falls
      - ``req_ready``, ``rsp_valid`` and ``wake_valid`` are 0 on every cluster port
    * - ``rst_n`` rises
      - ``req_ready`` stays 0 while each fetch unit clears its 64 tag words, at most 70 ``clk`` cycles

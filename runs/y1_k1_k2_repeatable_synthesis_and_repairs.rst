@@ -231,3 +231,50 @@ The length of the environment did not matter, and neither did the characters of 
 The synthesis process now changes into its work folder and names every file that it reads or gives to abc relatively; only its two outputs, written last, keep their full paths (flow/synth.tcl).
 The cell count is unchanged (98,950).
 Builds of any commit before this one repeat only in a build folder whose path has the same length, which for the release build of 587f03c is ``/work/rel2/build/litija_isc`` (27 characters).
+
+K4 sign-off
+-----------
+
+K4's final database was then put through ``make signoff`` (``signoff run`` and the project's own checks) in its work tree, on a copy of its build folder, so that no stage ran again: the tree holds 587f03c's flow on the RTL and tests of ed5151b, and every stage stamp matched.
+It is a development pass, not a release build, and its figures are not the README's targets.
+``signoff run`` ended SIGNOFF FAIL: 24 checks passed; crossings and record failed; slack, clocks and electrical stayed open under their pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (sign-off)
+     - V1
+     - K4
+   * - setup at SS
+     - -132.0 ps, 1,400 endpoints, TNS -29.6 ns
+     - -39.2 ps, 299 of 44,875 endpoints, TNS -3.4 ns; worst ``u_coalescer.station_line[2][37]_reg`` to ``u_coalescer.head_same[5][2]_reg``
+   * - outputs at SS
+     - -14.1 ps, 14 endpoints
+     - -15.9 ps, 14 of 1,807 (``u_fetch5.out_data[209]_reg`` to ``cluster5_rsp_line[209]``)
+   * - hold at FF, TT, SS
+     - -18.9 ps (173), -4.5 ps (1), met
+     - -8.4 ps (23), -0.5 ps (2), +6.3 ps; worst ``u_fetch4.out_data[160]_reg`` to a scan input
+   * - port-register skew of ``clk``
+     - 64.5 ps, 103 over 47.2 ps
+     - within the bar (the item passes)
+   * - clock pins over 60 ps slew at TT
+     - 23, worst 119.9 ps
+     - 14, worst 125.5 ps at ``u_ring_node.cmd_data[86]_reg/CLK``
+   * - signal slew at SS
+     - 169 pins, worst 3.519 ns
+     - 3 pins, worst 0.345 ns at ``u_fetch5.u_gate_out.u_icg_part5/SE`` (the scan enable)
+   * - ports without a buffer
+     - none
+     - 4: ``cluster6_req_thread[0]`` to ``[2]`` and ``cluster6_wake_ready``
+   * - crossings
+     - pass
+     - fail: the core reset synchroniser's first stage feeds the nine unit copies
+   * - wire length, IR drop, power (estimates)
+     - 1.89 m
+     - 1.78 m, 1.73% of VDD, 157.4 mW
+
+The crossings failure is a design fault that 9a21e00 brought in: the nine copies of the core reset's second flop each took the first stage's output, so a metastable first stage could release the units on different cycles.
+Sign-off's crossings check reads the final netlist, and no earlier run after 9a21e00 had reached it.
+The copies now form a third level behind a single second stage (9ff1cda), and the interface's core reset starts and ends three edges after ``rst_n`` instead of two.
+The ports without a buffer are inputs whose loads sit beside their pins, so no repair buffered their wire; since cef9711 the tree stage's restitch gives every switching port without one a buffer beside its pin (9 on K4's tree database).
+The record check fails because K4's figures differ from the release's in runs/signoff.csv, as a pass that is not the release must.

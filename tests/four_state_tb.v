@@ -75,7 +75,8 @@ module four_state_tb;
     end
   endtask
 
-  // outputs are judged a little after each edge, from the third edge of reset on
+  // outputs are judged a little after each edge, from the fourth clk edge and
+  // the third ring_clk edge of reset on, as the interface gives them
   always @(posedge clk) begin
     edges = edges + 1;
     #0.2;
@@ -109,7 +110,7 @@ module four_state_tb;
       ring_rst_n = 1'b1;
     end
 
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
     judging = 1'b1;
     repeat (3) @(posedge ring_clk);
     ring_judging = 1'b1;

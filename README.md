@@ -24,24 +24,25 @@ Synthesis named some merged nets differently (354 of 624,499 netlist lines), eve
 V1 is worse on setup (-132.0 ps against -85.3 ps) and clock slew, and better on outputs, port skew and hold at SS (runs/v1_release.rst).
 A clean rebuild of release 1.0 can therefore differ from V1's figures.
 
-**After release 1.0** the following changed on main, and no release build has been made of it yet (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst):
-- synthesis repeats exactly (dc29be7): the RTL is elaborated in a Yosys process of its own and synthesised in a second one on a single thread, after the old script gave two to four different netlists in every three or four runs from identical inputs (run Y1); the placement stages already repeat at a fixed thread count;
+**After release 1.0** the following changed on main (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst):
+- synthesis repeats exactly (dc29be7, c6995ef): the RTL is elaborated in a Yosys process of its own and synthesised in a second one on a single thread, after the old script gave two to four different netlists in every three or four runs from identical inputs (run Y1); the second process works inside its work folder with relative file names, because its netlist still followed the length of the build folder's path (run Y2: one netlist for each path length before, one netlist in six of six runs from paths of 19 to 38 characters after); the placement stages already repeat at a fixed thread count;
 - every tie load gets a tie cell of its own in the placement repair (c5d6283), because V1's single tie-low net made 26 of its 169 slew misses at SS, the worst four at 3.3 to 3.5 ns;
-- the core reset's second flop is copied for each of the nine units that it resets (9a21e00), because 219 of V1's 1,414 failing setup endpoints, its worst path among them, started at the one flop;
+- the core reset is copied for each of the nine units that it resets (9a21e00), because 219 of V1's 1,414 failing setup endpoints, its worst path among them, started at the one flop; the copies first took the synchroniser's first stage, which sign-off's crossings check failed on K4, so since 9ff1cda they form a third level behind a single second stage, and the core reset acts one `clk` edge later at the ports (interface, section "Clocks and resets"; the four-state run follows it since 105f93d);
 - the bus plan lets the return bus use M7 (50cc97d) and the coalescer's credit flops lie between the centre and their cluster (c7d69d8), each with its reason in doc/bus_plan.rst;
 - `repair_design` at global route keeps a 20% slew and capacitance margin (21606f4), for the long nets that the estimate passes and extraction does not;
+- every switching port gets a buffer beside its pin at the tree stage if repair gave it none (cef9711), because K4 left four inputs of cluster 6 driving logic;
 - two tests answer two surviving mutants (a1cf014).
 
-Run K3 took main's flow of c7d69d8 through global route at 8 threads: after the repairs there it reads setup -49.2 ps (TNS -495.0 ps) and FF hold -6.1 ps with 1,320 hold buffers, against V1's -69.8 ps (TNS -2,241.9 ps), -0.5 ps and 1,716, with no overflow, and the nine reset copies keep 162 to 522 ps of slack where V1's single flop kept 0.9 ps.
-K3 has not been routed, so none of this is a sign-off figure.
-Run K4 (K3's tree with the slew margin of 21606f4) was routed clean at 11 threads, and the flow's final report on its extracted parasitics reads setup -39.2 ps (TNS -3.5 ns) and FF hold -8.4 ps, against V1's -132.0 ps (TNS -29.6 ns) and -18.9 ps in the same report, which for V1 equalled sign-off; K4 has not been through `signoff run`.
-At global route the wire length limit is not in the flow, because the repair there routes again for every repeater, which stopped K1 after 40 minutes, and neither is a 25 ps setup margin, which gave no better worst slack (K2); the 20% slew and capacitance margin is (21606f4), since K4 showed it costing nothing there.
+Run K3 took main's flow of c7d69d8 through global route at 8 threads: after the repairs there it reads setup -49.2 ps (TNS -495.0 ps) and FF hold -6.1 ps with 1,320 hold buffers, against V1's -69.8 ps (TNS -2,241.9 ps), -0.5 ps and 1,716, with no overflow.
+Run K4 (K3's tree with the slew margin of 21606f4, RTL of 9a21e00) was routed clean at 11 threads and put through `make signoff` as a development pass, not a release: setup -39.2 ps over 299 endpoints (TNS -3.4 ns), outputs -15.9 ps (14), hold -8.4 ps at FF (23) and -0.5 ps at TT (2), port-register skew within its bar, 14 clock pins and 3 signal pins over their slew limits, against V1's -132.0 ps over 1,400, -14.1 ps, -18.9 ps, 64.5 ps, 23 and 169.
+Its `signoff run` ended SIGNOFF FAIL on crossings (the reset copies, fixed in 9ff1cda) and on the record of V1's figures, with slack, clocks and electrical open; cef9711 gives the four ports without a buffer one each at the tree stage (9 ports on K4's tree database by the stricter count of its commit), not yet measured on a routed design.
+At global route the wire length limit is not in the flow, because the repair there routes again for every repeater, which stopped K1 after 40 minutes, and neither is a 25 ps setup margin, which gave no better worst slack (K2); the 20% slew and capacitance margin is (21606f4).
 
 **RTL freeze** was declared at 29a2cc0.
-Two changes have been made since, each for a reason from a report.
+Three changes have been made since, each for a reason from a report.
 A miss could wait behind later misses of its own cluster (469 cycles in the bench's fairness run), since a fetch unit sent its misses in entry order.
 Misses now leave oldest first (0b435f0), the interface states the order rule, every bench run checks it at each fill, and `test=miss_order` fails on the old order; the fairness run's longest wait fell to 54 cycles.
-The core reset's second flop is copied for each unit (9a21e00), for the setup paths of V1's sign-off named above.
+The core reset is copied for each unit (9a21e00), for the setup paths of V1's sign-off named above, and the copies became a third level behind the synchroniser (9ff1cda) for sign-off's crossings check.
 
 Closed:
 - specification, interface, design review, bus plan, integration notes and the generated pin order in doc/;
@@ -49,7 +50,7 @@ Closed:
 - every bench run passes on the RTL of 9a21e00, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,mutants,coverage` on the testbench of a1cf014); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V1 places 123,110, and sign-off's size check passes with 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits;
-- synthesis repeats exactly from identical inputs in any build folder since the commit after 587f03c (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
+- synthesis repeats exactly from identical inputs in any build folder from c6995ef on (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
 - on V1 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass;
 - on V1 (the steps of `make signoff`): the scan shift run (16 chains, 1,995 bits), the four-state run, the floorplan check (0 of 1,665 M7 signal wire positions on reserved tracks) and the SLVT check (2.6%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
 

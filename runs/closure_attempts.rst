@@ -3,8 +3,8 @@ Attempts on the open sign-off targets
 
 Pass R2's sign-off (RTL of 0b435f0, flow of 4e5fa14, routed without the ECO stage) leaves eight targets of the block open, and the release build V1 of the same RTL and flow leaves the same eight (runs/v1_release.rst).
 Since then the bus layers and the cell count have been closed by the plan and the specification, as their sections say, so six remain open.
-Runs K1 to K3 judged further changes at global route only (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst).
-The best figures below are R2's or D1's, as named. V1 is better on outputs (-14.1 ps), port-register skew (64.5 ps) and the clock tree budgets (136.6 and 625.1 ps), and worse on setup (-132.0 ps) and slew.
+Runs K1 to K3 judged further changes at global route only, and K4 was routed and put through ``make signoff`` as a development pass (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst).
+The best figures below are K4's, R2's or D1's, as named; K4 is a development pass of main's flow, not a release. V1 is better than R2 on outputs (-14.1 ps), port-register skew (64.5 ps) and the clock tree budgets (136.6 and 625.1 ps), and worse on setup (-132.0 ps) and slew.
 For each of them this record gives the bar, the best figure and every attempt that a run record in this folder describes, with its cause, what it gave and the record that holds the detail.
 
 An attempt is a change that was run for a reason that a record states.
@@ -26,24 +26,24 @@ Setup and hold figures over the whole design include paths at the SRAM macros, w
      - attempts recorded
    * - setup at SS, outputs included
      - slack of 0 or more at 943 ps with 28 ps of setup uncertainty
-     - -85.3 ps over 1,093 endpoints, outputs -30.0 ps over 7 (R2, sign-off, estimates)
-     - 21, of which B4, D1 and R2 reached sign-off
+     - -39.2 ps over 299 endpoints, outputs -15.9 ps over 14 (K4, development sign-off, estimates)
+     - 22, of which B4, D1, R2 and K4 reached sign-off
    * - hold at FF, TT and SS
      - met at every corner
-     - -17.0 ps at FF, -6.9 ps at TT, -0.3 ps at SS (R2, sign-off, estimates)
-     - 12, of which B4, D1 and R2 reached sign-off
+     - -8.4 ps at FF, -0.5 ps at TT, met at SS (K4, development sign-off, estimates)
+     - 12, of which B4, D1 and R2 reached sign-off; K4 measured it with no change aimed at it
    * - port-register skew of ``clk``
      - 47.2 ps from the port registers' mean arrival
-     - 84.8 ps, 86 of 3,613 over (R2, sign-off). D1 read 67.8 ps, 58 over
+     - 41.8 ps, none of 3,619 over (K4, development sign-off), with no change aimed at it; R2 read 84.8 ps, D1 67.8 ps
      - 6
    * - clock slew at TT
      - 60 ps
-     - 14 pins over, worst 112.4 ps (R2, sign-off)
+     - 14 pins over, worst 112.4 ps (R2, sign-off); K4 14 pins, worst 125.5 ps
      - 4
    * - signal slew at SS
      - 0.32 ns
-     - 152 pins over, worst 3.061 ns (R2, sign-off)
-     - four distinct changes (D1, the ECO repair of E1 to E5, K1's tie cells and K4's margins), of which only D1's was routed
+     - 3 pins over, worst 0.345 ns (K4, development sign-off)
+     - four distinct changes (D1, the ECO repair of E1 to E5, K1's tie cells and K4's margins), of which D1's and K4's (with the tie cells) were routed
    * - clock tree budgets
      - spread 94.3 ps, insertion 565.8 ps at SS
      - 175.4 and 637.9 ps (R2, extracted). D1 read 145.5 and 615.6 ps
@@ -160,6 +160,11 @@ The first routed figures, B4's, were -232.9 ps and -117.9 ps at the outputs.
      - The setup repair ended at -49.2 ps over 51 endpoints (TNS -580.2 ps), against K3's -49.3 ps over 12 (TNS -420.5 ps). Not kept, not routed.
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
 
+   * - K4
+     - K3's tree through the global route stage with the 20% slew and capacitance margins of 21606f4, routed at 11 threads and put through ``make signoff`` as a development pass (RTL of 9a21e00 with the reset copies and the tie cells).
+     - Sign-off -39.2 ps over 299 of 44,875 endpoints (TNS -3.4 ns; worst ``u_coalescer.station_line[2][37]_reg`` to ``u_coalescer.head_same[5][2]_reg``), outputs -15.9 ps over 14, against -132.0 ps over 1,400 and -14.1 ps over 14 (V1). Routing gained about 10 ps on the global route's -49.9 ps. Its crossings check failed on the reset copies, which 9ff1cda rebuilt as a third level.
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+
 At R2's global route the setup repair ended at -55.1 ps on an output gate's enable from ``wake_ready``, the class in which D1 measured about 130 ps of port wire and 63 ps of ICGx4 setup time, and routing then cost R2 about 30 ps more on the macro input paths.
 The fix named in D1's record is an RTL change that opens the output gate for either outcome and lets a hold select at the register's input take the port's decision (B3 tree tried a change of this kind on both ready inputs before the gates were split, and it was taken back).
 A setup repair after the hold repair, limited so as not to break hold, is named in R2's record and has not been tried.
@@ -227,6 +232,11 @@ D1 met hold at SS and read -38.5 ps at FF and -21.9 ps at TT.
      - After ``repair_design`` -13.1 ps at SS and -21.2 ps at FF, against -0.3 ps and -16.6 ps on R2's extracted design. GRT-0228 stopped the stage in setup repair, before the hold repair ran. No routed result.
      - e2_e3_post_route_eco.rst
 
+   * - K4
+     - No change aimed at hold: K3's tree and its hold repair at global route (1,383 buffers), routed.
+     - Sign-off -8.4 ps at FF over 23 endpoints and -0.5 ps at TT over 2, met at SS (+6.3 ps), against -18.9 ps (173), -4.5 ps (1) and met (V1). Worst ``u_fetch4.out_data[160]_reg`` to a scan input of the same unit.
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+
 The worst FF path on R2 starts at a cluster input, whose hold margin at the port is the constraints' minimum input delay of 0, and a hold repair late in the flow can cost setup (65 ps in R1).
 The records name the ECO stage's hold repair on the extracted design as the fix. It met hold before routing on D1 (E2, E3), but no ECO result has been routed.
 
@@ -270,6 +280,11 @@ The first sign-off figure was B4's, 122.8 ps with 381 of 3,617 over, on a tree b
      - Port registers after the balance at the placement estimate spread over 125.6 ps against 137.0 ps (R1). Sign-off 84.8 ps with 86 over, against 67.8 ps and 58 (D1).
      - r1_r2_leaf_buffers.rst
 
+   * - K4
+     - No change aimed at the skew: the tree of 4e5fa14 on the netlist of 9a21e00, routed.
+     - Sign-off 41.8 ps at SS with none of 3,619 port registers over the 47.2 ps bar (33.1 ps at TT, 27.9 ps at FF), against 64.5 ps with 103 over (V1). The item passes on this pass; whether it holds for another placement has not been measured.
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+
 The latest port registers on R2 are u_fetch4's ``fill_shown`` flags, about 85 ps after the mean, which R2's record reads as a balance fault.
 The balance evens branch means only, on a global-route estimate, and the moved leaves lengthen the wire from the level above. The next step named is a balance that times the moved leaves on their routed length.
 
@@ -303,6 +318,11 @@ B4's sign-off found 102 pins over, worst 132.0 ps.
      - Every register leaf buffer more than 10 um from the middle of its registers moved to that middle before the long branches are repeated (4e5fa14). On R1's tree 257 of 1,890 such buffers stood up to 94.8 um away.
      - Register clock pins over 60 ps at SS after the balance, placement estimate: 340 (R1) to 24 (R2), 99th percentile 81.6 ps to 27.8 ps. Sign-off at TT 14 pins over, worst 112.4 ps, against 382 and 163.2 ps (D1).
      - r1_r2_leaf_buffers.rst
+
+   * - K4
+     - No change aimed at clock slew, routed.
+     - Sign-off at TT 14 pins over, worst 125.5 ps at ``u_ring_node.cmd_data[86]_reg/CLK``, against 23 and 119.9 ps (V1). That leaf buffer (a BUFx12 on a gated ``ring_clk`` branch) stands at the east end of its 16 registers, which span 82 um.
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
 
 The pins left are leaves whose registers lie far apart (u_fetch4's reply and skid thread registers), where the middle is near none of them, and registers on nets that drive tree buffers too, which the move leaves alone.
 No record names a fix for these leaves beyond the next tree named after T1 (gate copies of about 16 registers driving them directly, repeaters about 60 um apart), which no pass has used.
@@ -359,12 +379,12 @@ R2 made no change aimed at these pins. B4's sign-off found 387 at SS, worst 2.45
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
    * - K4
      - The 20% slew and capacitance margins of K1 at global route without its wire length limit, whose repeaters were what made K1's repair slow (21606f4).
-     - 343 nets repaired against 133 (K3), in about 10 minutes, at no cost in setup or hold that the global route shows; no slew miss left on the estimate in either. In the flow for the next pass. Not yet routed.
+     - 343 nets repaired against 133 (K3), in about 10 minutes, at no cost in setup or hold that the global route shows; no slew miss left on the estimate in either. Routed and signed off as a development pass: 3 pins over at SS, worst 0.345 ns at ``u_fetch5.u_gate_out.u_icg_part5/SE`` (the scan enable), against 169 and 3.519 ns (V1); 2 pins at TT and FF.
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
 
 Four distinct changes are recorded against the slew misses themselves: the repair at global route (D1), the ECO stage's repair (E1 to E5), the tie cells (K1) and the margins at global route (K4).
-Only the first has a routed result, the ECO rows are one change run on three designs, and the tie cells and margins are in the flow but have not been routed.
-The pins left are long nets that the repair at global route leaves. The fix named is the ECO stage, which needs a route that ends within a session, and a route whose first pass does not work over the whole die would make it affordable, but none has been found in this OpenROAD (E5).
+D1's and K4's have routed results, and K4 carries the tie cells too; the ECO rows are one change run on three designs.
+The pins left on K4 are scan enable pins of clock gates in fetch unit 5, at most 25 ps over the limit. The fix named is the ECO stage, which needs a route that ends within a session, and a route whose first pass does not work over the whole die would make it affordable, but none has been found in this OpenROAD (E5).
 
 Clock tree budgets
 ------------------
@@ -471,6 +491,7 @@ The layer miss was closed by rewriting the plan's return row to what the router 
 The return bus may now use M2 to M7, and the check on V1's final database passes every layer item and fails only on the bank read stretch (four failures, one net).
 Two attempts were made on the stretch limit (the stretch step, run in E3 and E5, and the wire length limit at global route in K1), and the check has measured neither, so this target has two attempts recorded.
 K3, main's flow at c7d69d8, holds the whole plan on its global-route database (longest bank read stretch 92.0 um, bank 1 ``rd_out[99]``), through a new placement rather than a change aimed at the stretch.
+K4, K3's tree with the margins of 21606f4 at global route, fails one bank read stretch on its final database: 104.1 um on bank 3 ``rd_out[95]`` (``wire17930`` to ``_106758_``); its global-route repairs placed 439 buffers where K3's placed 184.
 A stretch depends on cell positions alone, which detailed routing does not move: V1's global-route database already showed the 103.2 um stretch that its final database failed on.
 D1's long stretch went away in R2 through R1's new placement, not through a change aimed at it.
 The layer failures of B4 were cleared by rewriting the plan's layer rows from B4's routed design (0 of 14,778 bus nets off their layers, README.md, Status), and no run record describes that change.

@@ -165,6 +165,12 @@ The first routed figures, B4's, were -232.9 ps and -117.9 ps at the outputs.
      - Sign-off -39.2 ps over 299 of 44,875 endpoints (TNS -3.4 ns; worst ``u_coalescer.station_line[2][37]_reg`` to ``u_coalescer.head_same[5][2]_reg``), outputs -15.9 ps over 14, against -132.0 ps over 1,400 and -14.1 ps over 14 (V1). Routing gained about 10 ps on the global route's -49.9 ps. Its crossings check failed on the reset copies, which 9ff1cda rebuilt as a third level.
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
 
+K4's sign-off paths were read for their cause (its timing reports at SS, function mode).
+Of its 313 failing setup endpoints (the 299 registers and 14 outputs), 130 run from one coalescer station line register to another and 74 more start at a station line; the rest are spread over the fetch units' command and tag registers and six cluster outputs.
+The five worst paths, all in the coalescer, have data paths of about 870 ps through some twenty gates, and each is launched 75 to 92 ps later than it is captured: the launching registers (``station_line`` bits 35 to 37) sit on leaves under one half of the register tree, one of which (``clkbuf_leaf_325_clk_regs``) takes 72 ps from the level above, where its neighbours take about 40, and the capturing registers sit under the other half.
+On those paths the skew alone is twice the miss, so the class is a clock arrival fault inside the coalescer more than a logic depth fault; K4's clock report (spread 91.7 ps against the budget of 94.3) puts the whole spread of the tree across this one unit.
+No change has been run on it yet. The candidates are a balance that also bounds the arrival spread among registers of one unit, and a later capture clock on the coalescer's early leaves.
+
 At R2's global route the setup repair ended at -55.1 ps on an output gate's enable from ``wake_ready``, the class in which D1 measured about 130 ps of port wire and 63 ps of ICGx4 setup time, and routing then cost R2 about 30 ps more on the macro input paths.
 The fix named in D1's record is an RTL change that opens the output gate for either outcome and lets a hold select at the register's input take the port's decision (B3 tree tried a change of this kind on both ready inputs before the gates were split, and it was taken back).
 A setup repair after the hold repair, limited so as not to break hold, is named in R2's record and has not been tried.

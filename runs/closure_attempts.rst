@@ -46,7 +46,7 @@ Setup and hold figures over the whole design include paths at the SRAM macros, w
      - four distinct changes (D1, the ECO repair of E1 to E5, K1's tie cells and K4's margins), of which D1's and K4's (with the tie cells) were routed
    * - clock tree budgets
      - spread 94.3 ps, insertion 565.8 ps at SS
-     - 175.4 and 637.9 ps (R2, extracted). D1 read 145.5 and 615.6 ps
+     - 91.7 and 560.6 ps (K4, extracted, development pass, within both); R2 read 175.4 and 637.9 ps, D1 145.5 and 615.6 ps
      - 9
    * - bus nets on their planned layers
      - no bus net more than 20 um off its bus's layers, and no stretch over 100 um
@@ -442,6 +442,10 @@ D1 read 145.5 ps and 615.6 ps, and B4 209.5 ps and 718.1 ps.
      - Leaf buffers moved to the middle of their registers (4e5fa14), for clock slew and hold.
      - Extracted 175.4 ps and 637.9 ps, against 145.5 ps and 615.6 ps (D1). At the placement estimate after the balance 162.4 ps against 137.0 ps (R1).
      - r1_r2_leaf_buffers.rst
+   * - K4
+     - No change aimed at the tree: the tree of 4e5fa14 on the netlist of 9a21e00, routed (development pass).
+     - Extracted spread 91.7 ps and latest register 560.6 ps at SS (``make clock_report`` in its ``make signoff``), within the budgets of 94.3 and 565.8 ps, against 136.6 and 625.1 ps (V1); 67.7 ps at FF. Whether this holds for another placement has not been measured.
+     - y1_k1_k2_repeatable_synthesis_and_repairs.rst
 
 The tree builder makes one tree to the clock gates and one to the ungated registers and delays the second by five or six buffers (about 160 ps), which sets the insertion delay.
 The balance evens branch means only, on a global-route estimate, and R2's moved leaves lengthen the wires from the level above.

@@ -168,7 +168,9 @@ The first routed figures, B4's, were -232.9 ps and -117.9 ps at the outputs.
 K4's sign-off paths were read for their cause (its timing reports at SS, function mode).
 Of its 313 failing setup endpoints (the 299 registers and 14 outputs), 130 run from one coalescer station line register to another and 74 more start at a station line; the rest are spread over the fetch units' command and tag registers and six cluster outputs.
 The five worst paths, all in the coalescer, have data paths of about 870 ps through some twenty gates, and each is launched 75 to 92 ps later than it is captured: the launching registers (``station_line`` bits 35 to 37) sit on leaves under one half of the register tree, one of which (``clkbuf_leaf_325_clk_regs``) takes 72 ps from the level above, where its neighbours take about 40, and the capturing registers sit under the other half.
-On those paths the skew alone is twice the miss, so the class is a clock arrival fault inside the coalescer more than a logic depth fault; K4's clock report (spread 91.7 ps against the budget of 94.3) puts the whole spread of the tree across this one unit.
+On those paths the skew alone is twice the miss.
+A probe outside the repository (OpenROAD on K4's final database with its extracted SPEF and the flow's constraints, which read the flow's final figures, -39.2 ps and TNS -3,547.9 ps) listed the 315 failing setup paths at SS: 292 run from register to register, and on every one of them the launching register's clock arrives later than the capturing register's by more than the miss (by 37.7 to 107.2 ps, median 70.6 ps); 235 of them lie inside the coalescer.
+So the class is a clock arrival fault more than a logic depth fault: K4's clock report (spread 91.7 ps against the budget of 94.3) is within its budget, but the registers that these paths join sit at its two ends.
 No change has been run on it yet. The candidates are a balance that also bounds the arrival spread among registers of one unit, and a later capture clock on the coalescer's early leaves.
 
 At R2's global route the setup repair ended at -55.1 ps on an output gate's enable from ``wake_ready``, the class in which D1 measured about 130 ps of port wire and 63 ps of ICGx4 setup time, and routing then cost R2 about 30 ps more on the macro input paths.

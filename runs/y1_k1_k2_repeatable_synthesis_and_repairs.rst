@@ -278,3 +278,6 @@ Sign-off's crossings check reads the final netlist, and no earlier run after 9a2
 The copies now form a third level behind a single second stage (9ff1cda), and the interface's core reset starts and ends three edges after ``rst_n`` instead of two.
 The ports without a buffer are inputs whose loads sit beside their pins, so no repair buffered their wire; since cef9711 the tree stage's restitch gives every switching port without one a buffer beside its pin (9 on K4's tree database).
 The record check fails because K4's figures differ from the release's in runs/signoff.csv, as a pass that is not the release must.
+
+The project's own steps of the same ``make signoff`` ended 7 passed, 2 failed: ``signoff run`` (above) and the bus plan check, which fails one bank read stretch of 104.1 um (bank 3 ``rd_out[95]``, ``wire17930`` to ``_106758_``) against 100 um.
+The scan shift, four-state and floorplan checks pass; the SLVT share is 1.7% (2,010 of 121,630 cells); the clock report is within both budgets at the slow corner (``clk`` spread 91.7 ps over all registers and 81.0 ps over the port registers, latest register 560.6 ps, against 94.3 and 565.8 ps; spread 67.7 ps at the fast corner); the hand-off views are written and read back; and the netlist runs with slow-corner delays at 0.943 ns give 4 hit and 8 miss cycles on every cluster, with 271.47 Gb/s on each port and 4 fills a cycle.

@@ -48,7 +48,7 @@ The core reset is copied for each unit (9a21e00), for the setup paths of V1's si
 Closed:
 - specification, interface, design review, bus plan, integration notes and the generated pin order in doc/;
 - both Murphi models pass (`make model`), the fetch pipeline model follows the fetch unit as built (write buffer, command cycles, oldest-first send), and every model variant fails with its own message (`make model-variants`);
-- every bench run passes on the RTL of 9a21e00, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,mutants,coverage` on the testbench of a1cf014); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
+- every bench run passes on the RTL of 9ff1cda, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 19 of 20 in control logic (CI's `signoff run --only lock,design,bench,mutants,coverage` on 105f93d; 18 of 20 on 9a21e00); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V1 places 123,110, and sign-off's size check passes with 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits;
 - synthesis repeats exactly from identical inputs in any build folder from c6995ef on (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
@@ -63,7 +63,7 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 - the clock tree is over its own budgets: spread 136.6 ps and insertion 625.1 ps at the slow corner, extracted, against 94.3 and 565.8 ps (`make clock_report`);
 - the bus plan check fails on V1's final database with four items, all one bank read stretch of 103.2 um (`wire19514` to `u_crossbar.gen_station[3].data_q[125]_reg`) against 100 um; under the plan of 50cc97d, which lets the return bus use M7, V1's return net with 22.2 um on M7 passes;
 - release 1.0 itself was built with the old synthesis script, so a clean rebuild of 8fa99f1 can still differ from V1's figures;
-- the testbench leaves six mutants of the draw on 9a21e00 alive, each judged by reasoning alone, not by a proof of sign-off's: two that a Yosys equivalence run of the coalescer found to change nothing (`station_higher_next` for clusters 3 and 1, and the bypass during a write to bank 1), two reset values that are never read (`entry_uncached` of fetch unit 5, the store control's `cmd_op`), a half-cycle early load of fetch unit 3's miss entry 7, whose line and mask are read only once the entry is valid, and a hit reply clearing its thread's pending bit, which only two requests from one thread at once would show, and the interface forbids that;
+- the testbench leaves five mutants of the draw on 9ff1cda alive (CI on 105f93d), each judged by reasoning alone, not by a proof of sign-off's: two that a Yosys equivalence run of the coalescer found to change nothing (`station_higher_next`, and the bypass during a write to bank 1), a reset value that is never read (`entry_uncached` of fetch unit 5), a half-cycle early load of fetch unit 3's miss entry 7, whose line and mask are read only once the entry is valid, and a hit reply clearing its thread's pending bit, which only two requests from one thread at once would show, and the interface forbids that; the store control's `cmd_op` reset value, a survivor on 9a21e00, is proved equivalent by sign-off's mutants check on 9ff1cda;
 - `test=backpressure` says that twelve misses fill bank 0's line table, but by reasoning on the miss table only three lines reach it, so its full-table case does not test a full table (`test=full_table` does); `test=bank_turns` releases its bursts on four cycle phases, which assumes that the bank priority rotates every cycle.
 
 ## Targets

@@ -129,6 +129,16 @@ def port_buffer(port, name, inbound):
         port.connect(new_net)
         buffer.findITerm("A").connect(net)
         buffer.findITerm("Y").connect(new_net)
+        # The port's name goes with the port. Left on the driver's net, it made
+        # write_verilog join that net to the port as well, so that the port had
+        # two drivers and a loop through its buffer (release build V2, ports
+        # cluster6_rsp_hit and cluster6_rsp_valid).
+        if net.getName() == port.getName():
+            inner = port.getName() + "_inner"
+            if block.findNet(inner) is not None:
+                sys.exit(f"restitch: {inner} is taken")
+            net.rename(inner)
+            new_net.rename(port.getName())
     added += 1
 
 

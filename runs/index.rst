@@ -469,3 +469,13 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 0 after detailed routing
      - 49,190 with macros (global route)
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - V2
+     - cef9711 (release build attempt, clean clone, 11 threads)
+     - sign-off; SIGNOFF FAIL on the final netlist (two output ports with two drivers), not a release
+     - -50.4 (sign-off; -26.4 at global route)
+     - -3,952
+     - -9.0 (-5.3 at SS)
+     - none
+     - 0 after detailed routing
+     - 121,338 placed cells
+     - v2_release_attempt.rst

@@ -39,6 +39,12 @@ On every one of K4's 292 failing register-to-register setup paths the launch clo
 Its `signoff run` ended SIGNOFF FAIL on crossings (the reset copies, fixed in 9ff1cda) and on the record of V1's figures, with slack, clocks and electrical open; cef9711 gives the four ports without a buffer one each at the tree stage (9 ports on K4's tree database by the stricter count of its commit), not yet measured on a routed design.
 At global route the wire length limit is not in the flow, because the repair there routes again for every repeater, which stopped K1 after 40 minutes, and neither is a 25 ps setup margin, which gave no better worst slack (K2); the 20% slew and capacitance margin is (21606f4).
 
+**Release build V2** of cef9711 (`make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone with an empty build folder) did not become a release (runs/v2_release_attempt.rst).
+It routed clean and reads setup -50.4 ps over 321 endpoints, outputs -39.3 ps (5), hold -9.0 ps at FF (16), -6.0 ps at TT (4) and -5.3 ps at SS (2), port-register skew 38.0 ps (within its bar), 11 clock pins and 3 signal pins over their slew limits, and crossings pass.
+But its `signoff run` ended SIGNOFF FAIL: the tree stage of cef9711 left the names of two output ports (`cluster6_rsp_hit`, `cluster6_rsp_valid`) on their drivers' nets, so the final netlist drove each port twice, and structure, equiv and rtl failed; the four-state step failed too, since its testbench at cef9711 still expected the old reset timing.
+69431ee and 105f93d fix the two; with the two nets renamed by hand on a copy of V2's final database, structure and equiv pass and the four-state run passes.
+V2 is not tagged, and every figure in the targets table is still V1's.
+
 **RTL freeze** was declared at 29a2cc0.
 Three changes have been made since, each for a reason from a report.
 A miss could wait behind later misses of its own cluster (469 cycles in the bench's fairness run), since a fetch unit sent its misses in entry order.

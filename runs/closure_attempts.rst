@@ -4,6 +4,7 @@ Attempts on the open sign-off targets
 Pass R2's sign-off (RTL of 0b435f0, flow of 4e5fa14, routed without the ECO stage) leaves eight targets of the block open, and the release build V1 of the same RTL and flow leaves the same eight (runs/v1_release.rst).
 Since then the bus layers and the cell count have been closed by the plan and the specification, as their sections say, so six remain open.
 Runs K1 to K3 judged further changes at global route only, and K4 was routed and put through ``make signoff`` as a development pass (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst).
+V2, the release build of cef9711, routed and reached sign-off but failed it on a netlist fault and is not a release (runs/v2_release_attempt.rst); its figures are given beside K4's where they differ.
 The best figures below are K4's, R2's or D1's, as named; K4 is a development pass of main's flow, not a release. V1 is better than R2 on outputs (-14.1 ps), port-register skew (64.5 ps) and the clock tree budgets (136.6 and 625.1 ps), and worse on setup (-132.0 ps) and slew.
 For each of them this record gives the bar, the best figure and every attempt that a run record in this folder describes, with its cause, what it gave and the record that holds the detail.
 
@@ -170,6 +171,7 @@ Of its 313 failing setup endpoints (the 299 registers and 14 outputs), 130 run f
 The five worst paths, all in the coalescer, have data paths of about 870 ps through some twenty gates, and each is launched 75 to 92 ps later than it is captured: the launching registers (``station_line`` bits 35 to 37) sit on leaves under one half of the register tree, one of which (``clkbuf_leaf_325_clk_regs``) takes 72 ps from the level above, where its neighbours take about 40, and the capturing registers sit under the other half.
 On those paths the skew alone is twice the miss.
 A probe outside the repository (OpenROAD on K4's final database with its extracted SPEF and the flow's constraints, which read the flow's final figures, -39.2 ps and TNS -3,547.9 ps) listed the 315 failing setup paths at SS: 292 run from register to register, and on every one of them the launching register's clock arrives later than the capturing register's by more than the miss (by 37.7 to 107.2 ps, median 70.6 ps); 235 of them lie inside the coalescer.
+The same probe on V2's final database (runs/v2_release_attempt.rst; the flow's figures -50.4 ps and TNS -4,014.7 ps) gives the same picture: 314 of its 325 failing paths run from register to register, every one launched later than captured by more than its miss (29.3 to 100.8 ps, median 65.8 ps), 243 of them inside the coalescer.
 So the class is a clock arrival fault more than a logic depth fault: K4's clock report (spread 91.7 ps against the budget of 94.3) is within its budget, but the registers that these paths join sit at its two ends.
 No change has been run on it yet. The candidates are a balance that also bounds the arrival spread among registers of one unit, and a later capture clock on the coalescer's early leaves.
 
@@ -240,6 +242,10 @@ D1 met hold at SS and read -38.5 ps at FF and -21.9 ps at TT.
      - After ``repair_design`` -13.1 ps at SS and -21.2 ps at FF, against -0.3 ps and -16.6 ps on R2's extracted design. GRT-0228 stopped the stage in setup repair, before the hold repair ran. No routed result.
      - e2_e3_post_route_eco.rst
 
+   * - V2
+     - No change aimed at hold; the release build of cef9711.
+     - Sign-off -9.0 ps at FF (16), -6.0 ps at TT (4) and -5.3 ps at SS (2), after 1,115 hold buffers at global route that left -0.3 ps at FF; hold at SS went from +10.7 ps at global route to -5.3 ps once routed (worst ``u_fetch5.out_data[193]_reg`` to a scan input). Not a release.
+     - v2_release_attempt.rst
    * - K4
      - No change aimed at hold: K3's tree and its hold repair at global route (1,383 buffers), routed.
      - Sign-off -8.4 ps at FF over 23 endpoints and -0.5 ps at TT over 2, met at SS (+6.3 ps), against -18.9 ps (173), -4.5 ps (1) and met (V1). Worst ``u_fetch4.out_data[160]_reg`` to a scan input of the same unit.

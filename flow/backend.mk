@@ -14,8 +14,9 @@ export LEAF_MOVE_DISTANCE := 10
 
 # scan ports
 export SCAN_PORT_BUFFER := BUFx4_ASAP7_75t_R
-# clock ports, which keep their trees instead of a port buffer
-export CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(ROOT_DIR)/design.json"))["clocks"]))')
+# clock inputs, which keep their trees instead of a port buffer (not CLOCK_PORTS,
+# which scripts/clock_report.tcl reads as its port groups)
+export CLOCK_INPUTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(ROOT_DIR)/design.json"))["clocks"]))')
 
 # repair after the tree
 # Hold is repaired again on global-route parasitics, so the margin covers only
@@ -76,7 +77,7 @@ $(BE)/4_1_cts.odb: $(BE)/4_1_cts.stamp | $(PLACE_ODB)
 # of the final netlist is the one written here.
 SCAN_CHAIN_FINAL := $(BE)/scan_chains_final.txt
 $(BE)/4_2_restitch.stamp: $(BE)/4_1_cts.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/scan_restitch.py,$(SCAN_PASSES) $(SCAN_PORT_BUFFER) $(CLOCK_PORTS))
+	$(call stamp,$< $(BE_FLOW)/scan_restitch.py,$(SCAN_PASSES) $(SCAN_PORT_BUFFER) $(CLOCK_INPUTS))
 $(BE)/4_2_restitch.odb: $(BE)/4_2_restitch.stamp | $(BE)/4_1_cts.odb
 	$(call backend_stage,$(BE)/4_1_cts.odb,SCAN_CHAIN_INPUT=$(BE)/scan_chains.txt \
 	  SCAN_CHAIN_LIST=$(SCAN_CHAIN_FINAL).tmp $(BE_OPENROAD) -python $(BE_FLOW)/scan_restitch.py)

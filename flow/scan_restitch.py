@@ -184,7 +184,7 @@ with open(os.environ["SCAN_CHAIN_LIST"], "w") as listing:
 # Sign-off wants a buffer or pad at each such port. Placement repair buffers
 # most ports for their wire, but not one whose loads sit beside its pin, so K4
 # left four inputs of cluster 6 driving logic. The clocks keep their trees.
-clock_ports = set(os.environ["CLOCK_PORTS"].split())
+clock_ports = set(os.environ["CLOCK_INPUTS"].split())
 scan_ports = {name for chain in chains for name in (chain["scan_in"], chain["scan_out"])}
 data_added = 0
 for port in list(block.getBTerms()):

@@ -119,7 +119,11 @@ Sign-off
      - 123,110; 1.89 m; 157.6 mW; 1.43% VDD
 
 The project's own steps: scan shift, floorplan and SLVT share (1.3%, 1,531 of 121,338 cells) pass; the four-state run fails; the bus plan check fails one item, the bank read bus with 30.3% of its wire on M2 and M3 against at most 30%, with every stretch inside the limit.
-The clock report, views and netlist runs are in the clone's make log.
+The clock report step failed before it measured anything: cef9711 exported ``CLOCK_PORTS`` for the restitch, and the clock report reads a variable of that name as its port groups, so it stopped with "no register of clk is on a path to or from ring_clk" (its run with a 1 ps budget, which must fail on the spread, failed on the same error, so the step failed rather than passed).
+ef8a0e9 renames the restitch's variable to ``CLOCK_INPUTS``; the clock report of ef8a0e9 run on V2's final database afterwards reads, at the slow corner on extracted parasitics, a ``clk`` spread of 113.9 ps over all registers (81.7 ps over the port registers) against the budget of 94.3 ps, and a latest register at 560.5 ps within 565.8 ps; the fast corner is within budget (spread 84.3 ps).
+The views were written and read back (13 of 13 damaged views caught).
+The netlist latency runs failed: cluster 6 gave no measurement and the bench failed on the faulty netlist.
+``make signoff`` ended 4 passed, 5 failed (``signoff run``, four-state, bus plan, clocks, netlist latency).
 
 The netlist fault
 -----------------
@@ -131,5 +135,5 @@ The database itself was connected as intended; only the netlist written from it 
 K4 had no such port, since its restitch added no buffers but the scan ports', whose nets were named apart by the chain stitch.
 
 69431ee renames the driver's net apart and gives the port's name to the buffer's output net; restitch on V2's tree database then writes a netlist with each buffer between its driver and its port.
-As a check of the rest of V2's netlist, the two renames were made by hand on a copy of V2's final database (a probe outside the repository) and ``signoff run --only structure,equiv,rtl`` was run on it from a checkout of 69431ee: structure passed; equiv and rtl are below.
+As a check of the rest of V2's netlist, the two renames were made by hand on a copy of V2's final database (a probe outside the repository) and ``signoff run --only structure,equiv,rtl`` was run on it from a checkout of 69431ee: structure, equiv and rtl passed (6 of 6 items each).
 The four-state run of 105f93d passes on the netlist of that copy after 173 edges.

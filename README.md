@@ -42,7 +42,7 @@ At global route the wire length limit is not in the flow, because the repair the
 **Release build V2** of cef9711 (`make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone with an empty build folder) did not become a release (runs/v2_release_attempt.rst).
 It routed clean and reads setup -50.4 ps over 321 endpoints, outputs -39.3 ps (5), hold -9.0 ps at FF (16), -6.0 ps at TT (4) and -5.3 ps at SS (2), port-register skew 38.0 ps (within its bar), 11 clock pins and 3 signal pins over their slew limits, and crossings pass.
 But its `signoff run` ended SIGNOFF FAIL: the tree stage of cef9711 left the names of two output ports (`cluster6_rsp_hit`, `cluster6_rsp_valid`) on their drivers' nets, so the final netlist drove each port twice, and structure, equiv and rtl failed; the four-state step failed too, since its testbench at cef9711 still expected the old reset timing.
-69431ee and 105f93d fix the two; with the two nets renamed by hand on a copy of V2's final database, structure and equiv pass and the four-state run passes.
+Its clock report step stopped on a variable name that cef9711 reused (fixed in ef8a0e9; run afterwards, V2's `clk` spread is 113.9 ps against 94.3 ps), and the netlist latency runs failed on cluster 6. 69431ee and 105f93d fix the netlist and the testbench; with the two nets renamed by hand on a copy of V2's final database, structure, equiv and rtl pass and the four-state run passes.
 V2 is not tagged, and every figure in the targets table is still V1's.
 
 **RTL freeze** was declared at 29a2cc0.

@@ -450,6 +450,10 @@ D1 read 145.5 ps and 615.6 ps, and B4 209.5 ps and 718.1 ps.
      - Leaf buffers moved to the middle of their registers (4e5fa14), for clock slew and hold.
      - Extracted 175.4 ps and 637.9 ps, against 145.5 ps and 615.6 ps (D1). At the placement estimate after the balance 162.4 ps against 137.0 ps (R1).
      - r1_r2_leaf_buffers.rst
+   * - V2
+     - No change aimed at the tree; the release build of cef9711.
+     - Extracted spread 113.9 ps and latest register 560.5 ps at SS (clock report of ef8a0e9 run on its final database), so the spread of K4 did not repeat on another placement. Not a release.
+     - v2_release_attempt.rst
    * - K4
      - No change aimed at the tree: the tree of 4e5fa14 on the netlist of 9a21e00, routed (development pass).
      - Extracted spread 91.7 ps and latest register 560.6 ps at SS (``make clock_report`` in its ``make signoff``), within the budgets of 94.3 and 565.8 ps, against 136.6 and 625.1 ps (V1); 67.7 ps at FF. Whether this holds for another placement has not been measured.

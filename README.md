@@ -36,7 +36,7 @@ A clean rebuild of release 1.0 can therefore differ from V1's figures.
 Run K3 took main's flow of c7d69d8 through global route at 8 threads: after the repairs there it reads setup -49.2 ps (TNS -495.0 ps) and FF hold -6.1 ps with 1,320 hold buffers, against V1's -69.8 ps (TNS -2,241.9 ps), -0.5 ps and 1,716, with no overflow.
 Run K4 (K3's tree with the slew margin of 21606f4, RTL of 9a21e00) was routed clean at 11 threads and put through `make signoff` as a development pass, not a release: setup -39.2 ps over 299 endpoints (TNS -3.4 ns), outputs -15.9 ps (14), hold -8.4 ps at FF (23) and -0.5 ps at TT (2), port-register skew within its bar (41.8 ps), the clock tree within both of its budgets (spread 91.7 ps, latest register 560.6 ps), 14 clock pins and 3 signal pins over their slew limits, against V1's -132.0 ps over 1,400, -14.1 ps, -18.9 ps, 64.5 ps, 136.6 and 625.1 ps, 23 and 169; its own steps ended 7 passed, 2 failed (`signoff run`, and the bus plan on one bank read stretch of 104.1 um).
 On every one of K4's 292 failing register-to-register setup paths the launch clock arrives after the capture clock by more than the miss (median 70.6 ps), 235 of them inside the coalescer (runs/closure_attempts.rst, Setup).
-Its `signoff run` ended SIGNOFF FAIL on crossings (the reset copies, fixed in 9ff1cda) and on the record of V1's figures, with slack, clocks and electrical open; cef9711 gives the four ports without a buffer one each at the tree stage (9 ports on K4's tree database by the stricter count of its commit), not yet measured on a routed design.
+Its `signoff run` ended SIGNOFF FAIL on crossings (the reset copies, fixed in 9ff1cda) and on the record of V1's figures, with slack, clocks and electrical open; cef9711 gives every such port a buffer at the tree stage; on V2 (below) sign-off's port buffer item passes, but the output ports' net names broke V2's netlist, which 69431ee fixes.
 At global route the wire length limit is not in the flow, because the repair there routes again for every repeater, which stopped K1 after 40 minutes, and neither is a 25 ps setup margin, which gave no better worst slack (K2); the 20% slew and capacitance margin is (21606f4).
 
 **Release build V2** of cef9711 (`make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone with an empty build folder) did not become a release (runs/v2_release_attempt.rst).

@@ -35,7 +35,7 @@ Setup and hold figures over the whole design include paths at the SRAM macros, w
      - 12, of which B4, D1 and R2 reached sign-off; K4 measured it with no change aimed at it
    * - port-register skew of ``clk``
      - 47.2 ps from the port registers' mean arrival
-     - 41.8 ps, none of 3,619 over (K4, development sign-off), with no change aimed at it; R2 read 84.8 ps, D1 67.8 ps
+     - 38.0 ps (V2) and 41.8 ps (K4), none over, with no change aimed at it; neither is a release; R2 read 84.8 ps, D1 67.8 ps
      - 6
    * - clock slew at TT
      - 60 ps
@@ -294,6 +294,10 @@ The first sign-off figure was B4's, 122.8 ps with 381 of 3,617 over, on a tree b
      - Port registers after the balance at the placement estimate spread over 125.6 ps against 137.0 ps (R1). Sign-off 84.8 ps with 86 over, against 67.8 ps and 58 (D1).
      - r1_r2_leaf_buffers.rst
 
+   * - V2
+     - No change aimed at the skew; the release build of cef9711.
+     - Sign-off 38.0 ps at SS with none of 3,614 port registers over (32.0 ps at TT, 30.2 ps at FF): the item passed on a second placement. Not a release.
+     - v2_release_attempt.rst
    * - K4
      - No change aimed at the skew: the tree of 4e5fa14 on the netlist of 9a21e00, routed.
      - Sign-off 41.8 ps at SS with none of 3,619 port registers over the 47.2 ps bar (33.1 ps at TT, 27.9 ps at FF), against 64.5 ps with 103 over (V1). The item passes on this pass; whether it holds for another placement has not been measured.

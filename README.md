@@ -30,13 +30,13 @@ A clean rebuild of release 1.0 can therefore differ from V1's figures.
 - the core reset is copied for each of the nine units that it resets (9a21e00), because 219 of V1's 1,414 failing setup endpoints, its worst path among them, started at the one flop; the copies first took the synchroniser's first stage, which sign-off's crossings check failed on K4, so since 9ff1cda they form a third level behind a single second stage, and the core reset acts one `clk` edge later at the ports (interface, section "Clocks and resets"; the four-state run follows it since 105f93d);
 - the bus plan lets the return bus use M7 (50cc97d) and the coalescer's credit flops lie between the centre and their cluster (c7d69d8), each with its reason in doc/bus_plan.rst;
 - `repair_design` at global route keeps a 20% slew and capacitance margin (21606f4), for the long nets that the estimate passes and extraction does not;
-- every switching port gets a buffer beside its pin at the tree stage if repair gave it none (cef9711), because K4 left four inputs of cluster 6 driving logic;
+- every switching port gets a buffer beside its pin at the tree stage if repair gave it none (cef9711), because K4 left four inputs of cluster 6 driving logic; an output's buffer takes the port's net name (69431ee) and the step's clock list has a name of its own (ef8a0e9), after V2 showed both faults;
 - two tests answer two surviving mutants (a1cf014).
 
 Run K3 took main's flow of c7d69d8 through global route at 8 threads: after the repairs there it reads setup -49.2 ps (TNS -495.0 ps) and FF hold -6.1 ps with 1,320 hold buffers, against V1's -69.8 ps (TNS -2,241.9 ps), -0.5 ps and 1,716, with no overflow.
 Run K4 (K3's tree with the slew margin of 21606f4, RTL of 9a21e00) was routed clean at 11 threads and put through `make signoff` as a development pass, not a release: setup -39.2 ps over 299 endpoints (TNS -3.4 ns), outputs -15.9 ps (14), hold -8.4 ps at FF (23) and -0.5 ps at TT (2), port-register skew within its bar (41.8 ps), the clock tree within both of its budgets (spread 91.7 ps, latest register 560.6 ps), 14 clock pins and 3 signal pins over their slew limits, against V1's -132.0 ps over 1,400, -14.1 ps, -18.9 ps, 64.5 ps, 136.6 and 625.1 ps, 23 and 169; its own steps ended 7 passed, 2 failed (`signoff run`, and the bus plan on one bank read stretch of 104.1 um).
 On every one of K4's 292 failing register-to-register setup paths the launch clock arrives after the capture clock by more than the miss (median 70.6 ps), 235 of them inside the coalescer (runs/closure_attempts.rst, Setup).
-Its `signoff run` ended SIGNOFF FAIL on crossings (the reset copies, fixed in 9ff1cda) and on the record of V1's figures, with slack, clocks and electrical open; cef9711 gives every such port a buffer at the tree stage; on V2 (below) sign-off's port buffer item passes, but the output ports' net names broke V2's netlist, which 69431ee fixes.
+Its `signoff run` ended SIGNOFF FAIL on crossings (the reset copies, fixed in 9ff1cda) and on the record of V1's figures, with slack, clocks and electrical open; electrical also listed four cluster 6 inputs without a port buffer, and cef9711 gives every such port a buffer at the tree stage; on V2 (below) sign-off's port buffer item passes, but the output ports' net names broke V2's netlist, which 69431ee fixes.
 At global route the wire length limit is not in the flow, because the repair there routes again for every repeater, which stopped K1 after 40 minutes, and neither is a 25 ps setup margin, which gave no better worst slack (K2); the 20% slew and capacitance margin is (21606f4).
 
 **Release build V2** of cef9711 (`make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone with an empty build folder) did not become a release (runs/v2_release_attempt.rst).

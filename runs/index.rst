@@ -479,3 +479,13 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 0 after detailed routing
      - 121,338 placed cells
      - v2_release_attempt.rst
+   * - V3
+     - f257ad0 (release 1.1 build, clean clone, 11 threads)
+     - sign-off; SIGNOFF OPEN (25 passed; slack, clocks, electrical open)
+     - -50.4 (sign-off; -26.4 at global route)
+     - -3,952
+     - -9.0 (-5.3 at SS)
+     - none
+     - 0 after detailed routing
+     - 121,338 placed cells
+     - v3_release.rst

@@ -6,25 +6,25 @@ Misses from all clusters are merged by line, queued by bank, read once and broad
 A byte ring on its own 100 MHz clock loads the store, locks lines and reads miss counters.
 The block is flat ASAP7 at 1.06 GHz (943 ps) with 22 SRAM macros.
 
-![routed layout of pass V1](doc/images/v1_routed.png)
+![routed layout of pass V3](doc/images/v3_routed.png)
 
-The picture is the routed final database of pass V1, the release build (drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
+The picture is the routed final database of pass V3, the build of release 1.1 (drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
 Long M6 buses run across the middle band and over the macros, and M7 carries mostly short north-south wires in the middle band between the inner banks.
 
 ## Status
 
 The design is **not signed off**.
 
-**Release 1.0** is commit 8fa99f1, tagged `v1.0`.
-Its release build, pass V1, is `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of that commit with an empty build folder (runs/v1_release.rst, runs/signoff.csv).
-It ended SIGNOFF OPEN with 25 checks passed and slack, clocks and electrical open, each under its pending row, and every figure in the targets table below is V1's unless another run is named.
+**Release 1.1** is commit f257ad0, tagged `v1.1`.
+Its release build, pass V3, is `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of that commit with an empty build folder (runs/v3_release.rst, runs/signoff.csv).
+It ended SIGNOFF OPEN with 25 checks passed and slack, clocks and electrical open, each under its pending row; the steps of `make signoff` ended 7 passed and 2 failed (bus plan, clock budgets).
+Every figure in the targets table below is V3's unless another run is named.
+V3's stage logs equal those of V2 (below) line for line up to the final report, since the commits in between mend only V2's netlist fault and records.
 
-V1 did not repeat pass R2, the previous routed design, although both were built from the same committed RTL and flow.
-Synthesis named some merged nets differently (354 of 624,499 netlist lines), every later stage followed a different path, and V1's hold repair at global route put in 1,716 buffers against R2's 561.
-V1 is worse on setup (-132.0 ps against -85.3 ps) and clock slew, and better on outputs, port skew and hold at SS (runs/v1_release.rst).
-A clean rebuild of release 1.0 can therefore differ from V1's figures.
+**Release 1.0** is commit 8fa99f1, tagged `v1.0`, built as pass V1 (runs/v1_release.rst): SIGNOFF OPEN with setup -132.0 ps over 1,400 endpoints, outputs -14.1 ps, FF hold -18.9 ps, port-register skew 64.5 ps (103 over), 23 clock slew pins and 169 signal slew pins.
+V1 did not repeat pass R2, the routed design before it, because the synthesis script of that time named merged nets differently from run to run (fixed in dc29be7 and c6995ef, below), so a clean rebuild of release 1.0 can differ from V1's figures.
 
-**After release 1.0** the following changed on main (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst):
+**Between release 1.0 and release 1.1** the following changed on main (runs/y1_k1_k2_repeatable_synthesis_and_repairs.rst):
 - synthesis repeats exactly (dc29be7, c6995ef): the RTL is elaborated in a Yosys process of its own and synthesised in a second one on a single thread, after the old script gave two to four different netlists in every three or four runs from identical inputs (run Y1); the second process works inside its work folder with relative file names, because its netlist still followed the length of the build folder's path (run Y2: one netlist for each path length before, one netlist in six of six runs from paths of 19 to 38 characters after); the placement stages already repeat at a fixed thread count;
 - every tie load gets a tie cell of its own in the placement repair (c5d6283), because V1's single tie-low net made 26 of its 169 slew misses at SS, the worst four at 3.3 to 3.5 ns;
 - the core reset is copied for each of the nine units that it resets (9a21e00), because 219 of V1's 1,414 failing setup endpoints, its worst path among them, started at the one flop; the copies first took the synchroniser's first stage, which sign-off's crossings check failed on K4, so since 9ff1cda they form a third level behind a single second stage, and the core reset acts one `clk` edge later at the ports (interface, section "Clocks and resets"; the four-state run follows it since 105f93d);
@@ -43,7 +43,7 @@ At global route the wire length limit is not in the flow, because the repair the
 It routed clean and reads setup -50.4 ps over 321 endpoints, outputs -39.3 ps (5), hold -9.0 ps at FF (16), -6.0 ps at TT (4) and -5.3 ps at SS (2), port-register skew 38.0 ps (within its bar), 11 clock pins and 3 signal pins over their slew limits, and crossings pass.
 But its `signoff run` ended SIGNOFF FAIL: the tree stage of cef9711 left the names of two output ports (`cluster6_rsp_hit`, `cluster6_rsp_valid`) on their drivers' nets, so the final netlist drove each port twice, and structure, equiv and rtl failed; the four-state step failed too, since its testbench at cef9711 still expected the old reset timing.
 Its clock report step stopped on a variable name that cef9711 reused (fixed in ef8a0e9; run afterwards, V2's `clk` spread is 113.9 ps against 94.3 ps), and the netlist latency runs failed on cluster 6. 69431ee and 105f93d fix the netlist and the testbench; with the two nets renamed by hand on a copy of V2's final database, structure, equiv and rtl pass and the four-state run passes.
-V2 is not tagged, and every figure in the targets table is still V1's.
+V2 is not tagged; V3, the release build of f257ad0, is V2 with the fault mended.
 
 **RTL freeze** was declared at 29a2cc0.
 Three changes have been made since, each for a reason from a report.
@@ -56,43 +56,46 @@ Closed:
 - both Murphi models pass (`make model`), the fetch pipeline model follows the fetch unit as built (write buffer, command cycles, oldest-first send), and every model variant fails with its own message (`make model-variants`);
 - every bench run passes on the RTL of 9ff1cda, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 19 of 20 in control logic (CI's `signoff run --only lock,design,bench,mutants,coverage` on 105f93d; 18 of 20 on 9a21e00); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
-- the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V1 places 123,110, and sign-off's size check passes with 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits;
+- the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V3 places 121,338, and sign-off's size check passes (V1: 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits);
 - synthesis repeats exactly from identical inputs in any build folder from c6995ef on (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
-- on V1 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass;
-- on V1 (the steps of `make signoff`): the scan shift run (16 chains, 1,995 bits), the four-state run, the floorplan check (0 of 1,665 M7 signal wire positions on reserved tracks) and the SLVT check (2.6%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
+- on V3 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass (25), and the port-register skew and port buffer items pass inside the open clocks and electrical checks;
+- on V3 (the steps of `make signoff`): the scan shift run (16 chains, 1,986 bits), the four-state run, the floorplan check (0 of 1,006 M7 signal wire positions on reserved tracks) and the SLVT check (1.3%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
 
 Open (the sign-off items each with its figure in signoff/pending, and runs/closure_attempts.rst lists the attempts on each):
-- setup -132.0 ps at SS (1,400 endpoints; worst from the core reset register `u_core_reset.rst_reg` through its buffer tree to the store control's counters), outputs -14.1 ps (14, `cluster5_rsp_line`) and hold -18.9 ps at FF (173 endpoints) and -4.5 ps at TT (1); on R2's routed netlist 856 of the 1,016 failing endpoints among the 3,000 worst pass on the global-route estimate, because long nets carry about 15% more capacitance once routed (runs/g1_estimate_correlation.rst);
-- clocks: port registers up to 64.5 ps from their mean (103 of 3,612 over 47.2 ps) and 23 clock pins over the 60 ps slew at TT (worst 119.9 ps);
-- electrical: 169 pins over the slew limit at SS (worst 3.52 ns at `u_coalescer.bank_higher[1][1]_reg/D`; 26 of them, the worst four among them, on the single tie-low net that c5d6283 splits); every scan port meets a buffer;
+- setup -50.4 ps at SS (321 endpoints; worst `u_coalescer.head_same[4][3]_reg` to `u_coalescer.ready[2][1]_reg`), outputs -39.3 ps (5, `cluster5_rsp_line[86]`) and hold -9.0 ps at FF (16), -6.0 ps at TT (4) and -5.3 ps at SS (2); every failing register-to-register setup path is launched later than it is captured by more than its miss, and the tree's leaf stage takes 29.7 to 87.7 ps, growing with the leaf's distance from the buffer above it, which drives up to 22 leaves (runs/v3_release.rst);
+- clocks: 11 clock pins over the 60 ps slew at TT (worst 117.0 ps); port-register skew passes;
+- electrical: 3 pins over the 0.32 ns slew limit at SS (worst 0.328 ns); every scan port meets a buffer;
 - the post-route ECO stage, now off by default, has never produced a routed result (E2 killed for memory, E3 and E4 stopped by DRT-1231 on pins of untouched nets, E5 stopped by GRT-0228 in the resizer's incremental global route; runs/e2_e3_post_route_eco.rst);
-- the clock tree is over its own budgets: spread 136.6 ps and insertion 625.1 ps at the slow corner, extracted, against 94.3 and 565.8 ps (`make clock_report`);
-- the bus plan check fails on V1's final database with four items, all one bank read stretch of 103.2 um (`wire19514` to `u_crossbar.gen_station[3].data_q[125]_reg`) against 100 um; under the plan of 50cc97d, which lets the return bus use M7, V1's return net with 22.2 um on M7 passes;
-- release 1.0 itself was built with the old synthesis script, so a clean rebuild of 8fa99f1 can still differ from V1's figures;
+- the clock tree is over its spread budget: 113.9 ps at the slow corner, extracted, against 94.3 ps; its latest register (560.5 ps) is within the insertion budget of 565.8 ps (`make clock_report` in V3's `make signoff`);
+- the bus plan check fails on V3's final database on one item: the bank read bus has 30.3% of its wire on M2 and M3, against at most 30%, with every stretch within 100 um (V1 failed on one 103.2 um stretch);
+- release 1.0 was built with the old synthesis script, so a clean rebuild of 8fa99f1 can differ from V1's figures;
+- doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; V3's views were made and read back, but the notes were not rewritten from them;
 - the testbench leaves five mutants of the draw on 9ff1cda alive (CI on 105f93d), each judged by reasoning alone, not by a proof of sign-off's: two that a Yosys equivalence run of the coalescer found to change nothing (`station_higher_next`, and the bypass during a write to bank 1), a reset value that is never read (`entry_uncached` of fetch unit 5), a half-cycle early load of fetch unit 3's miss entry 7, whose line and mask are read only once the entry is valid, and a hit reply clearing its thread's pending bit, which only two requests from one thread at once would show, and the interface forbids that; the store control's `cmd_op` reset value, a survivor on 9a21e00, is proved equivalent by sign-off's mutants check on 9ff1cda;
 - `test=backpressure` says that twelve misses fill bank 0's line table, but by reasoning on the miss table only three lines reach it, so its full-table case does not test a full table (`test=full_table` does); `test=bank_turns` releases its bursts on four cycle phases, which assumes that the bank priority rotates every cycle.
 
 ## Targets
 
-All figures are pass V1's, the release build of 8fa99f1, unless another run is named.
+All figures are pass V3's, the release build of f257ad0 (release 1.1), unless another run is named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 943 ps | setup WNS -132.0 ps, 1,400 of 44,862 endpoints, 29.6 ns in all; outputs -14.1 ps (14 of 1,807) | V1, sign-off (R2: -85.3 ps, 1,093) |
-| hold | met at every corner | WNS -18.9 ps at FF (173 endpoints), -4.5 ps at TT (1), met at SS | V1, sign-off |
-| hit latency | 4 cycles at most | 4; 4 on every cluster of V1's routed netlist at 0.943 ns with slow-corner delays | bench `test=latency`, 0b435f0; V1, netlist latency run |
-| miss latency, farthest cluster, with hits | 9 cycles at most | 8; 8 on every cluster of V1's routed netlist at 0.943 ns, fills settling 35 to 51 ps before the output budget's end | bench `test=latency`, 0b435f0; V1, netlist latency run |
-| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s, also on V1's routed netlist | bench `test=workload`, 0b435f0; V1, netlist workload run |
-| fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, 0b435f0; V1, sign-off |
+| core clock, SS 0.63 V 100 C, OCV | 943 ps | setup WNS -50.4 ps, 321 of 44,877 endpoints, 3.95 ns in all; outputs -39.3 ps (5 of 1,807) | V3, sign-off (V1: -132.0 ps, 1,400) |
+| hold | met at every corner | WNS -9.0 ps at FF (16 endpoints), -6.0 ps at TT (4), -5.3 ps at SS (2) | V3, sign-off (V1: -18.9, -4.5 ps, met) |
+| hit latency | 4 cycles at most | 4; 4 on every cluster of V3's routed netlist at 0.943 ns with slow-corner delays | bench `test=latency`, 0b435f0; V3, netlist latency run |
+| miss latency, farthest cluster, with hits | 9 cycles at most | 8; 8 on every cluster of V3's routed netlist at 0.943 ns, fills settling 13 to 70 ps before the output budget's end | bench `test=latency`, 0b435f0; V3, netlist latency run |
+| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s, also on V3's routed netlist | bench `test=workload`, 0b435f0; V3, netlist workload run |
+| fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, 0b435f0; V3, sign-off |
 | wait of a miss behind its own cluster | at most 7 earlier misses (interface) | fairness run: longest wait 54 cycles (469 before 0b435f0) | bench `test=fairness,miss_order`, 0b435f0 |
-| outline | die area at most 97,486 um2 (locked), 3:1 at 48% | die 536.49 x 181.71 um (97,486 um2), core 3.0000:1, 47.85% at the floorplan | V1, floorplan check |
-| cells | about 49,000 (requirements); about 99,000 synthesised and 125,000 placed (specification, section Size, corrected from run S2) | 98,671 synthesised in the flow (98,649 in sign-off's own synthesis); 123,110 placed standard cells | V1, synthesis and sign-off |
-| SLVT share | 32% at most | 2.6% (3,178 of 123,110 cells) | V1, SLVT check |
-| signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 2,795 reserved M7 tracks blocked, 0 of 1,665 M7 signal wire positions on them; no net above M7 | V1, floorplan check and sign-off |
-| clock tree | spread 94 ps, insertion 566 ps (own budgets) | spread 136.6 ps, insertion 625.1 ps at the slow corner, extracted; port registers up to 64.5 ps from their mean, 23 clock pins over 60 ps slew at TT | V1, clock report and sign-off |
-| static IR drop | 3% per rail | 1.43% VDD (10.0 mV), 1.72% VSS (12.1 mV), on the fakeram power (estimate) | V1, sign-off |
-| power | | 157.6 mW on the bench workload (estimate) | V1, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open under their pending rows; `make signoff` steps 7 passed, 2 failed (bus plan, clock budgets), 359 minutes | V1, sign-off |
+| outline | die area at most 97,486 um2 (locked), 3:1 at 48% | die 536.49 x 181.71 um (97,486 um2), core 3.0000:1 | V3, sign-off and floorplan check |
+| cells | about 49,000 (requirements); about 99,000 synthesised and 125,000 placed (specification, section Size, corrected from run S2) | 99,044 synthesised in the flow (99,022 in sign-off's own synthesis); 121,338 placed cells | V3, synthesis, SLVT check and sign-off |
+| SLVT share | 32% at most | 1.3% (1,531 of 121,338 cells) | V3, SLVT check |
+| signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 2,795 reserved M7 tracks blocked, 0 of 1,006 M7 signal wire positions on them; no net above M7 | V3, floorplan check and sign-off |
+| clock tree | spread 94 ps, insertion 566 ps (own budgets); port-register skew 47.2 ps; clock slew 60 ps at TT | spread 113.9 ps, latest register 560.5 ps at the slow corner, extracted; port-register skew passes; 11 clock pins over 60 ps at TT (worst 117.0 ps) | V3, clock report and sign-off |
+| signal slew | 0.32 ns at SS | 3 pins over (worst 0.328 ns) | V3, sign-off |
+| static IR drop | 3% per rail | 1.55% VDD, 1.47% VSS, on the fakeram power (estimate) | V3, sign-off |
+| power | | 156.9 mW on the bench workload (estimate) | V3, sign-off |
+| bus plan | bank read at most 30% on M2 and M3, no stretch over 100 um | 30.3% on M2 and M3; every stretch within 100 um | V3, bus plan check |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open under their pending rows; `make signoff` steps 7 passed, 2 failed (bus plan, clock budgets), about 320 minutes | V3, sign-off |
 
 Figures that include the SRAMs rest on the typical-only fakeram abstracts and are estimates.
 The runs are recorded in runs/index.rst.

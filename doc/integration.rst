@@ -7,6 +7,9 @@ It contains about 123,000 standard cells (123,110 placed in pass V1, taps and fi
 Port behaviour is defined in "Litija-ISC interface", and the units, floorplan and clocks in "Litija-ISC specification".
 
 The block is **not signed off**.
+Release 1.1 (commit f257ad0, tag ``v1.1``) is pass V3, ``make signoff`` on a clean clone of that commit with an empty build folder (run record "V3: release 1.1").
+These notes have not yet been rewritten from V3's views: the figures below are release 1.0's.
+V3 changes them as follows, each from V3's sign-off or from the clock report in its ``make signoff``: setup -50.4 ps and outputs -39.3 ps at SS (V1: -132.0 and -14.1 ps), hold -9.0 ps at FF, -6.0 ps at TT and -5.3 ps at SS; port-register skew of ``clk`` within its 47.2 ps bar (V1: 64.5 ps); latest ``clk`` register 560.5 ps and spread 113.9 ps at the slow corner, extracted (V1: 625.1 and 136.6 ps); static IR drop 1.55% on ``VDD`` and 1.47% on ``VSS``, and 156.9 mW (estimates); the same outline, pin order (1,945 pins, read back from V3's abstract) and chains (16, 1,986 bits shifted).
 Release 1.0 (commit 8fa99f1, tag ``v1.0``) is pass V1, ``make signoff`` on a clean clone of that commit with an empty build folder and the post-route ECO stage off.
 The figures below are those of pass V1 unless another run is named, and an older figure is kept, with its run, only where V1 did not measure the item.
 V1 was built from the same RTL (0b435f0) and flow as pass R2, the routed design before it, but it did not repeat R2, because synthesis named some merged nets differently and every later stage followed a different path (run record "V1: the release build", section "It did not repeat R2").

@@ -165,6 +165,22 @@ The first routed figures, B4's, were -232.9 ps and -117.9 ps at the outputs.
      - K3's tree through the global route stage with the 20% slew and capacitance margins of 21606f4, routed at 11 threads and put through ``make signoff`` as a development pass (RTL of 9a21e00 with the reset copies and the tie cells).
      - Sign-off -39.2 ps over 299 of 44,875 endpoints (TNS -3.4 ns; worst ``u_coalescer.station_line[2][37]_reg`` to ``u_coalescer.head_same[5][2]_reg``), outputs -15.9 ps over 14, against -132.0 ps over 1,400 and -14.1 ps over 14 (V1). Routing gained about 10 ps on the global route's -49.9 ps. Its crossings check failed on the reset copies, which 9ff1cda rebuilt as a third level.
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - V3
+     - The release build of f257ad0 (release 1.1), V2's design with its netlist fault mended; no change aimed at setup.
+     - Sign-off -50.4 ps over 321 endpoints, outputs -39.3 ps (5), as V2.
+     - v3_release.rst
+   * - U1
+     - One tree buffer in front of each register leaf that captures failing paths, where its launched paths, hold, the latest arrival and the port-register bar leave room (a probe on V2's repaired global-route database). Every failing register path is launched later than captured.
+     - 15 of 47 such leaves qualified; routed again -112.0 ps against -75.0 ps before the buffers on the same fresh route. Not kept.
+     - v3_release.rst
+   * - U2
+     - The builder's ``-sink_clustering_levels 2``, for the tree's last level, which drives up to 22 leaves.
+     - The tree database was byte for byte the flow's: the builder does not use the option in this mode. Stopped.
+     - v3_release.rst
+   * - U3
+     - Each last-level tree buffer with more than 8 leaves cloned on its own input net, one clone per group of 8 leaves that lie together, at the group's middle. On V2's routed design the leaf stage took 38.6 ps (median) from a parent under 10 um away and 52.5 ps from one 30 to 45 um away.
+     - After the repairs at global route -77.0 ps, TNS -497 ps, 1,696 hold buffers, against V3's -26.4 ps, -144 ps and 1,115. Not kept, not routed.
+     - v3_release.rst
 
 K4's sign-off paths were read for their cause (its timing reports at SS, function mode).
 Of its 313 failing setup endpoints (the 299 registers and 14 outputs), 130 run from one coalescer station line register to another and 74 more start at a station line; the rest are spread over the fetch units' command and tag registers and six cluster outputs.

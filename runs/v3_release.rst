@@ -101,3 +101,46 @@ The delay of the leaf stage, from the buffer above to the leaf buffer's output, 
 
 The worst setup path (-50.4 ps) is launched through ``clkbuf_5_15_0_clk_regs`` (22 leaves, 46.8 ps) and ``clkbuf_leaf_65_clk_regs`` (22.0 um from it, 57.5 ps), and captured through ``clkbuf_5_24_0_clk_regs`` (39.0 ps) and ``clkbuf_leaf_312_clk_regs`` (15.0 um, 42.4 ps); every stage on the launch side is slower than its counterpart.
 The worst hold path at SS (-5.3 ps) is captured behind ``clkbuf_leaf_309_clk_regs``, 69.1 um from ``clkbuf_5_24_0_clk_regs``, whose stage takes 67.2 ps.
+
+Changes tried on this cause at global route
+-------------------------------------------
+
+None of these is in the flow; each was judged before detailed routing, on V2's databases, which equal V3's.
+
+U1, leaves delayed by their slack (a probe outside the repository).
+V2's repaired global-route database was routed again at 4 threads (setup -75.0 ps, TNS -2.93 ns; the same database read -26.4 ps in its own stage, whose route was incremental, so a fresh global route alone moves the worst slack by about 50 ps).
+Of the 47 register leaves that capture failing paths, a leaf got one tree buffer in front of it (about 28 ps at SS) where the paths that its registers launch kept 15 ps beyond that delay, its hold slack allowed it, it stayed below the latest register's arrival and, for port registers, below the port registers' mean plus 37 ps (the bar of 47.2 ps less a margin).
+Only 15 leaves qualified: the leaves of the worst paths also launch failing or nearly failing paths, so a leaf-wide delay cannot help them.
+Routed again after the 15 buffers: -112.0 ps, TNS -4.23 ns, worse than before.
+Its setup repair ran for more than an hour on 191 failing endpoints and was stopped; U1 left no repaired result.
+
+U2, the builder's own multi-level clustering.
+``clock_tree_synthesis -sink_clustering_levels 2`` in the tree stage gave a tree database byte for byte equal to the flow's: in this mode, where sinks are clustered by the buffer's maximum load, the builder does not use the option.
+The run was stopped after its tree stage.
+
+U3, the last level's buffers cloned by location (a flow change in a work tree, not on main).
+In the tree stage, after the leaf move, a tree buffer driving more than 8 leaf buffers got clones on its own input net, one for each group of 8 leaves that lie together (the clock gates' split by halving), each placed at its group's middle, so that no level is added.
+24 of 409 leaf parents were cloned (29 clones).
+It ran the tree, repair, balance and global route stages on V3's placement at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage line
+     - U3
+     - V3
+   * - tree repair on placement parasitics
+     - -102.6 ps, TNS -671 ps
+     - -103.1 ps, TNS -779 ps
+   * - balance, ``clk`` branch means after tapping
+     - 460.3 to 585.8 ps, 66 branches still late
+     - 457.5 to 580.9 ps, 59 still late
+   * - global route, before its repairs
+     - -259.5 ps, TNS -33.5 ns; hold -36.0 ps at FF, TNS -5.9 ns
+     - -190.6 ps, TNS -27.9 ns; -34.8 ps, TNS -3.4 ns
+   * - after the repairs at global route
+     - -77.0 ps, TNS -497 ps; FF hold -2.0 ps; 1,696 hold buffers
+     - -26.4 ps, TNS -144 ps; -0.3 ps; 1,115
+
+Worse at global route on setup, hold and hold buffers, so it is not kept and was not routed.
+Why it is worse was not read from its paths; the clones load the level above more, which may be the cause (reasoning, not measured).

@@ -19,6 +19,7 @@ The design is **not signed off**.
 Its release build, pass V3, is `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of that commit with an empty build folder (runs/v3_release.rst, runs/signoff.csv).
 It ended SIGNOFF OPEN with 25 checks passed and slack, clocks and electrical open, each under its pending row; the steps of `make signoff` ended 7 passed and 2 failed (bus plan, clock budgets).
 Every figure in the targets table below is V3's unless another run is named.
+V3's failing setup paths are launched later than they are captured, and the tree's leaf stage grows with the leaf's distance from its parent; three changes on that cause were judged at global route on V3's databases and none is kept (runs/v3_release.rst: leaves delayed by their slack, the builder's multi-level clustering, which it ignores here, and the last level cloned by location, -77.0 ps against -26.4 ps).
 V3's stage logs equal those of V2 (below) line for line up to the final report, since the commits in between mend only V2's netlist fault and records.
 
 **Release 1.0** is commit 8fa99f1, tagged `v1.0`, built as pass V1 (runs/v1_release.rst): SIGNOFF OPEN with setup -132.0 ps over 1,400 endpoints, outputs -14.1 ps, FF hold -18.9 ps, port-register skew 64.5 ps (103 over), 23 clock slew pins and 169 signal slew pins.

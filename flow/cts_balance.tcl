@@ -235,7 +235,8 @@ if {[llength $retaps]} {
 
 # early branches
 # A chain of tree buffers goes in front of each early branch: at the gate's
-# clock pin, at the ungated tree's roots, or at a unit's macro buffer.
+# clock pin, at a unit's macro buffer, at each early leaf of the ungated tree
+# of clk, or at the ungated tree's roots of ring_clk.
 set chains {}
 proc insert_chains {chains} {
   foreach {pin count} $chains {
@@ -278,7 +279,7 @@ foreach clock {clk ring_clk} {
   dict for {gate times} $arrivals {
     set count [expr {int(round(($target - [mean $times]) / $buffer_delay))}]
     if {$count < 0} { incr late }
-    if {$count <= 0} continue
+    if {$count <= 0 || ($gate eq "" && $clock eq "clk")} continue
     if {$gate eq ""} {
       foreach pin $roots { lappend chains $pin $count }
       incr inserted [expr {$count * [llength $roots]}]
@@ -289,6 +290,37 @@ foreach clock {clk ring_clk} {
   }
   puts [format "cts: %s target %.1f ps, ungated mean %.1f ps from %d tree roots, %d buffers to add, %d branches still late" \
     $clock $target [mean [dict get $arrivals ""]] [llength $roots] $inserted $late]
+
+  # ungated leaves of clk
+  # The leaf buffers were moved to their registers after the builder had
+  # balanced the tree, and a last-level buffer drives 5 to 22 of them, so on
+  # this global route the ungated leaves spread over about 60 ps, later the
+  # more leaves their parent drives. Each leaf is brought to the branch
+  # target on its own, with tree buffers in front of an early one.
+  if {$clock ne "clk"} continue
+  set leaf_times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set net [$pin net]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set leaf [[lindex $drivers 0] instance]
+    if {![string match clkbuf_leaf_* [get_full_name $leaf]]} continue
+    dict lappend leaf_times [get_full_name $leaf] [arrival $pin]
+  }
+  set leaf_means {}
+  set leaf_buffers 0
+  set leaf_late 0
+  dict for {leaf times} $leaf_times {
+    lappend leaf_means [mean $times]
+    set count [expr {int(round(($target - [mean $times]) / $buffer_delay))}]
+    if {$count < 0} { incr leaf_late }
+    if {$count <= 0} continue
+    lappend chains [[get_cells $leaf] find_pin A] $count
+    incr leaf_buffers $count
+  }
+  set leaf_means [lsort -real $leaf_means]
+  puts [format "cts: %s %d ungated leaves from %.1f to %.1f ps, %d buffers to add, %d leaves still late" \
+    $clock [llength $leaf_means] [lindex $leaf_means 0] [lindex $leaf_means end] $leaf_buffers $leaf_late]
 }
 
 insert_chains $chains

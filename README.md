@@ -55,7 +55,7 @@ The core reset is copied for each unit (9a21e00), for the setup paths of V1's si
 Closed:
 - specification, interface, design review, bus plan, integration notes and the generated pin order in doc/;
 - both Murphi models pass (`make model`), the fetch pipeline model follows the fetch unit as built (write buffer, command cycles, oldest-first send), and every model variant fails with its own message (`make model-variants`);
-- every bench run passes on the RTL of 9ff1cda, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 19 of 20 in control logic (CI's `signoff run --only lock,design,bench,mutants,coverage` on 105f93d; 18 of 20 on 9a21e00); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
+- every bench run passes on the RTL of 9ff1cda, with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 19 of 20 in control logic, with one more of each draw proved equivalent (`signoff run --only lock,design,bench,mutants,coverage` on 02a855e, as CI's on 105f93d; 18 of 20 on 9a21e00); `test=full_table` and `test=bank_turns` were written for two survivors of the draw on 9a21e00 and each fails on its mutant;
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V3 places 121,338, and sign-off's size check passes (V1: 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits);
 - synthesis repeats exactly from identical inputs in any build folder from c6995ef on (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
@@ -71,7 +71,14 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 - the bus plan check fails on V3's final database on one item: the bank read bus has 30.3% of its wire on M2 and M3, against at most 30%, with every stretch within 100 um (V1 failed on one 103.2 um stretch);
 - release 1.0 was built with the old synthesis script, so a clean rebuild of 8fa99f1 can differ from V1's figures;
 - doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; V3's views were made and read back, but the notes were not rewritten from them;
-- the testbench leaves five mutants of the draw on 9ff1cda alive (CI on 105f93d), each judged by reasoning alone, not by a proof of sign-off's: two that a Yosys equivalence run of the coalescer found to change nothing (`station_higher_next`, and the bypass during a write to bank 1), a reset value that is never read (`entry_uncached` of fetch unit 5), a half-cycle early load of fetch unit 3's miss entry 7, whose line and mask are read only once the entry is valid, and a hit reply clearing its thread's pending bit, which only two requests from one thread at once would show, and the interface forbids that; the store control's `cmd_op` reset value, a survivor on 9a21e00, is proved equivalent by sign-off's mutants check on 9ff1cda;
+- the testbench leaves five mutants of the draw on 9ff1cda alive (`signoff run --only lock,design,bench,mutants,coverage` on 02a855e), and for each of them no stimulus that keeps the interface's rules changes an output in any cycle, so no test was added for them:
+  - `station_higher_next` (coalescer, bit 0 of `d + CLUSTERS - station_turn_next` stuck at 0 for d = 1) sits in the one compare that decides whether the station of cluster 2 outranks that of cluster 4. On even turns it lowers cluster 2's rank by one, which could change the compare only against an equal rank, and cluster 4's rank always differs from cluster 2's by two (modulo 6), so the compare gives the same result for all eight values of the turn register.
+  - `bypass[1]` ignoring a write to bank 1 (coalescer) changes nothing, because a write clears `want[1]` and with it `granted[1]`, and `bypass` reaches state only through `new_mask & ~granted`, `bypass && granted` and the mask clear of a picked entry, which a cycle with no ready entry does not have.
+  - the reset value of `entry_uncached` in fetch unit 5 is read only through `fill_match` and `command_line_match`, which both need the entry to be valid, and an entry becomes valid only by an allocation, which clears the flag at the same edge.
+  - with the clock of fetch unit 3's entry 7 gate inverted, the entry's line and mask load at the falling edge with the values that the next rising edge would load. At that rising edge the line is read only under `entry_valid`, which is still 0 after an allocation, or into `command_line_equal`, which is reloaded at every edge and read only in CmdDecide, whose previous cycle never loads an entry. The mask is read at that edge only when the entry's fill is in the fill register, and then the fill merge bypass adds the same thread, while the same-line hold keeps that fill from being offered in that cycle.
+  - a hit reply of fetch unit 2 clearing its thread's pending bit in the offer matters only while that thread's miss reply is still due. Replies transfer in request order, so the thread would have two requests outstanding at once, which the interface forbids and the bench fails on.
+
+  Each mutant was also compared with the unmutated design on every output at both clock edges, over the twelve bench runs and three directed cases that are not kept in the bench (a merge into fetch unit 3's entry 7 as its fill arrives, a LOCK that allocates that entry, and twelve WRITEs to bank 1 during a stream of misses to that bank, nine of them in a cycle that a waiting station head wanted), with no difference. The bench runs themselves never load that entry by a LOCK or merge into it as its fill arrives, and they give a WRITE a bank cycle that a waiting station head wanted once only (bank 2, in `test=core_reset`), never in bank 1. The store control's `cmd_op` reset value, a survivor on 9a21e00, is proved equivalent by sign-off's mutants check on 9ff1cda;
 - `test=backpressure` says that twelve misses fill bank 0's line table, but by reasoning on the miss table only three lines reach it, so its full-table case does not test a full table (`test=full_table` does); `test=bank_turns` releases its bursts on four cycle phases, which assumes that the bank priority rotates every cycle.
 
 ## Targets

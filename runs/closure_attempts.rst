@@ -181,6 +181,10 @@ The first routed figures, B4's, were -232.9 ps and -117.9 ps at the outputs.
      - Each last-level tree buffer with more than 8 leaves cloned on its own input net, one clone per group of 8 leaves that lie together, at the group's middle. On V2's routed design the leaf stage took 38.6 ps (median) from a parent under 10 um away and 52.5 ps from one 30 to 45 um away.
      - After the repairs at global route -77.0 ps, TNS -497 ps, 1,696 hold buffers, against V3's -26.4 ps, -144 ps and 1,115. Not kept, not routed.
      - v3_release.rst
+   * - W2
+     - Each ungated leaf of ``clk`` brought to the balance's branch target with tree buffers in front of it, timed on the balance stage's global route (4f603f7). On W1's tree the ungated leaves spread from 506 to 565 ps, later the more leaves their parent drives.
+     - At global route after the repairs, against W1: register paths -1.9 against -5.5 ps, outputs -7.2 against -25.4 ps, inputs -2.9 against -9.4 ps, the ``wake_ready`` gate enables -68.6 against -29.8 ps from that path's data buffering; 87 tree buffers, 1,653 hold buffers against 1,633. Kept, and routed in V4.
+     - w1_w2_leaf_balance.rst
 
 K4's sign-off paths were read for their cause (its timing reports at SS, function mode).
 Of its 313 failing setup endpoints (the 299 registers and 14 outputs), 130 run from one coalescer station line register to another and 74 more start at a station line; the rest are spread over the fetch units' command and tag registers and six cluster outputs.

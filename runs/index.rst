@@ -489,3 +489,23 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 0 after detailed routing
      - 121,338 placed cells
      - v3_release.rst
+   * - W1
+     - 02a855e (main's flow rebuilt on the replacement machine, 11 threads)
+     - global route with repairs; placement differs from V3's
+     - -29.4 (global route)
+     - -211
+     - +0.2 (1,633 hold buffers)
+     - none
+     - not run
+     - not read
+     - w1_w2_leaf_balance.rst
+   * - W2
+     - 4f603f7 (the leaf balance), W1's repaired tree, 8 threads
+     - global route with repairs
+     - -65.6 (global route; register paths -1.9, outputs -7.2)
+     - -364
+     - +2.9 (1,653 hold buffers)
+     - none
+     - not run
+     - not read
+     - w1_w2_leaf_balance.rst

@@ -71,14 +71,14 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 - the bus plan check fails on V3's final database on one item: the bank read bus has 30.3% of its wire on M2 and M3, against at most 30%, with every stretch within 100 um (V1 failed on one 103.2 um stretch);
 - release 1.0 was built with the old synthesis script, so a clean rebuild of 8fa99f1 can differ from V1's figures;
 - doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; V3's views were made and read back, but the notes were not rewritten from them;
-- the testbench leaves five mutants of the draw on 9ff1cda alive (`signoff run --only lock,design,bench,mutants,coverage` on 02a855e), and for each of them no stimulus that keeps the interface's rules changes an output in any cycle, so no test was added for them:
-  - `station_higher_next` (coalescer, bit 0 of `d + CLUSTERS - station_turn_next` stuck at 0 for d = 1) sits in the one compare that decides whether the station of cluster 2 outranks that of cluster 4. On even turns it lowers cluster 2's rank by one, which could change the compare only against an equal rank, and cluster 4's rank always differs from cluster 2's by two (modulo 6), so the compare gives the same result for all eight values of the turn register.
-  - `bypass[1]` ignoring a write to bank 1 (coalescer) changes nothing, because a write clears `want[1]` and with it `granted[1]`, and `bypass` reaches state only through `new_mask & ~granted`, `bypass && granted` and the mask clear of a picked entry, which a cycle with no ready entry does not have.
-  - the reset value of `entry_uncached` in fetch unit 5 is read only through `fill_match` and `command_line_match`, which both need the entry to be valid, and an entry becomes valid only by an allocation, which clears the flag at the same edge.
-  - with the clock of fetch unit 3's entry 7 gate inverted, the entry's line and mask load at the falling edge with the values that the next rising edge would load. At that rising edge the line is read only under `entry_valid`, which is still 0 after an allocation, or into `command_line_equal`, which is reloaded at every edge and read only in CmdDecide, whose previous cycle never loads an entry. The mask is read at that edge only when the entry's fill is in the fill register, and then the fill merge bypass adds the same thread, while the same-line hold keeps that fill from being offered in that cycle.
-  - a hit reply of fetch unit 2 clearing its thread's pending bit in the offer matters only while that thread's miss reply is still due. Replies transfer in request order, so the thread would have two requests outstanding at once, which the interface forbids and the bench fails on.
+- the testbench leaves five mutants of the draw on 9ff1cda alive (`signoff run --only lock,design,bench,mutants,coverage` on 02a855e). For each, no stimulus within the interface's rules was found that changes an output, so no test was added; this is reasoning, with a port comparison, not a proof:
+  - `station_higher_next` (coalescer, bit 0 of `d + CLUSTERS - station_turn_next` stuck at 0 for cluster 2) decides only whether cluster 2 outranks cluster 4, whose rank always differs by two, so the compare is the same for all eight turn values;
+  - `bypass[1]` ignoring a write to bank 1 changes nothing, because the write clears `granted[1]`, and `bypass` reaches state only together with `granted` or a picked entry;
+  - the reset value of `entry_uncached` in fetch unit 5 is read only for a valid entry, and the allocation that makes it valid clears the flag;
+  - the inverted clock of fetch unit 3's entry 7 gate loads the line and mask half a cycle early with the values of the next rising edge; the line is read only once the entry is valid, and the mask's one live read, a merge as the entry's fill arrives, also gets the thread from the fill merge bypass;
+  - a hit reply of fetch unit 2 clearing its thread's pending bit shows only with two requests of one thread outstanding, which the interface forbids and the bench fails on.
 
-  Each mutant was also compared with the unmutated design on every output at both clock edges, over the twelve bench runs and three directed cases that are not kept in the bench (a merge into fetch unit 3's entry 7 as its fill arrives, a LOCK that allocates that entry, and twelve WRITEs to bank 1 during a stream of misses to that bank, nine of them in a cycle that a waiting station head wanted), with no difference. The bench runs themselves never load that entry by a LOCK or merge into it as its fill arrives, and they give a WRITE a bank cycle that a waiting station head wanted once only (bank 2, in `test=core_reset`), never in bank 1. The store control's `cmd_op` reset value, a survivor on 9a21e00, is proved equivalent by sign-off's mutants check on 9ff1cda;
+  Each mutant was compared with the design on every output at both clock edges over the twelve bench runs and three directed cases kept out of the bench (a merge into that entry 7 as its fill arrives, a LOCK that allocates it, and twelve WRITEs to bank 1 in cycles that a waiting station head wanted), with no difference. Sign-off's proof ran out of time on four of them, and on the inverted gate clock it reported a difference on its own cut model, which neither the reasoning nor the comparison reproduced; that mutant stays open. The bench never loads that entry by a LOCK or merges into it as its fill arrives, and gives a WRITE a cycle wanted by a waiting station head only once (bank 2, `test=core_reset`). The store control's `cmd_op` reset value, a survivor on 9a21e00, is proved equivalent by sign-off's mutants check on 9ff1cda;
 - `test=backpressure` says that twelve misses fill bank 0's line table, but by reasoning on the miss table only three lines reach it, so its full-table case does not test a full table (`test=full_table` does); `test=bank_turns` releases its bursts on four cycle phases, which assumes that the bank priority rotates every cycle.
 
 ## Targets

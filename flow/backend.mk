@@ -206,13 +206,28 @@ $(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_3_eco_repair.odb
 	  ECO_ROUTE_LOG=$(BE)/logs/5_3_eco.log \
 	  $(OPENROAD) -threads $(ECO_ROUTE_THREADS) -no_init -exit $(BE_FLOW)/eco_route.tcl)
 
-# ECO_STAGE=0, the default, takes the routed design to fill without the ECO
-# stage: in runs E1 to E5 the stage has not once given a routed result (E2
-# killed for memory, E3 and E4 stopped by DRT-1231, E5 by GRT-0228 in its
-# setup repair; runs/e2_e3_post_route_eco.rst). ECO_STAGE=1 runs it. The copy
-# is made every time, since the two choices leave the same file behind.
+# threshold swap ECO
+# Setup and hold are repaired on the extracted routed design by swapping
+# cells between their L, R and SL twins alone, which share every wire and
+# pin shape, so no net is routed again.
+export ECO_SWAP_SETUP_MARGIN := 10
+export ECO_SWAP_SETUP_KEEP := 20
+export ECO_SWAP_HOLD_KEEP := 25
+export ECO_SWAP_HOLD_ROUNDS := 3
+$(BE)/5_3_swap.stamp: $(BE)/5_2_drt.stamp FORCE
+	$(call stamp,$< $(BE_FLOW)/eco_swap.tcl $(BE_FLOW)/eco_report.tcl $(BE_FLOW)/eco_extract.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(DONT_USE_CELLS) $(HOLD_CELLS) $(HOLD_MARGIN) $(ECO_SWAP_SETUP_MARGIN) $(ECO_SWAP_SETUP_KEEP) $(ECO_SWAP_HOLD_KEEP) $(ECO_SWAP_HOLD_ROUNDS))
+$(BE)/5_3_swap.odb: $(BE)/5_3_swap.stamp | $(BE)/5_2_drt.odb
+	$(call backend_stage,$(BE)/5_2_drt.odb,$(BE_OPENROAD) $(BE_FLOW)/eco_swap.tcl)
+
+# ECO_STAGE=0, the default, takes the routed design to fill without an ECO
+# stage. ECO_STAGE=swap takes it through the threshold swaps, and
+# ECO_STAGE=1 through the ECO stage with repairs and routing, which has not
+# once given a routed result in runs E1 to E5 (E2 killed for memory, E3 and
+# E4 stopped by DRT-1231, E5 by GRT-0228 in its setup repair;
+# runs/e2_e3_post_route_eco.rst). The copy is made every time, since the
+# choices leave the same file behind.
 ECO_STAGE ?= 0
-ROUTE_STAGE := $(if $(filter 0,$(ECO_STAGE)),5_2_drt,5_3_eco)
+ROUTE_STAGE := $(if $(filter 0,$(ECO_STAGE)),5_2_drt,$(if $(filter swap,$(ECO_STAGE)),5_3_swap,5_3_eco))
 $(BE)/5_route.odb: $(BE)/$(ROUTE_STAGE).odb FORCE
 	cp $< $@
 

@@ -22,6 +22,12 @@ Every figure in the targets table below is V3's unless another run is named.
 V3's failing setup paths are launched later than they are captured, and the tree's leaf stage grows with the leaf's distance from its parent; three changes on that cause were judged at global route on V3's databases and none is kept (runs/v3_release.rst: leaves delayed by their slack, the builder's multi-level clustering, which it ignores here, and the last level cloned by location, -77.0 ps against -26.4 ps).
 V3's stage logs equal those of V2 (below) line for line up to the final report, since the commits in between mend only V2's netlist fault and records.
 
+**Since release 1.1** (runs/w1_w2_leaf_balance.rst):
+- main's flow rebuilt on the machine that replaced V3's (run W1) gives V3's netlist but another placement, so V3's figures are not repeated exactly; the build repeats on one machine (V4's placement equals W1's);
+- the balance stage brings each ungated leaf of `clk` to the branch target with tree buffers in front of the early ones (4f603f7), because the leaves spread over about 60 ps on the global route, later the more leaves their parent drives; at global route this improved register paths (-1.9 against -5.5 ps), outputs (-7.2 against -25.4 ps) and inputs, while the `wake_ready` gate enable read -68.6 against -29.8 ps from a slower buffering of its port path (run W2);
+- a threshold swap ECO stage on the routed design (8d9a5a1, `ECO_STAGE=swap`, off by default) repairs setup and hold by swapping cells between their R, L and SL twins only, which share every wire and pin shape, so no net is routed again; on W1's global-route estimate it took setup TNS from -216.1 to -131.4 ps with hold unchanged, and it has not yet run on a routed design;
+- pass V4, `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of 4f603f7, was started as the next release build; its global route equals W2's.
+
 **Release 1.0** is commit 8fa99f1, tagged `v1.0`, built as pass V1 (runs/v1_release.rst): SIGNOFF OPEN with setup -132.0 ps over 1,400 endpoints, outputs -14.1 ps, FF hold -18.9 ps, port-register skew 64.5 ps (103 over), 23 clock slew pins and 169 signal slew pins.
 V1 did not repeat pass R2, the routed design before it, because the synthesis script of that time named merged nets differently from run to run (fixed in dc29be7 and c6995ef, below), so a clean rebuild of release 1.0 can differ from V1's figures.
 

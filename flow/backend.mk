@@ -209,13 +209,17 @@ $(BE)/5_3_eco.odb: $(BE)/5_3_eco.stamp | $(BE)/5_3_eco_repair.odb
 # threshold swap ECO
 # Setup and hold are repaired on the extracted routed design by swapping
 # cells between their L, R and SL twins alone, which share every wire and
-# pin shape, so no net is routed again.
+# pin shape, so no net is routed again. On V4 (run E6) its setup swaps broke
+# hold into the data macros, which its own timing did not show, so it is
+# not the default.
 export ECO_SWAP_SETUP_MARGIN := 10
 export ECO_SWAP_SETUP_KEEP := 20
 export ECO_SWAP_HOLD_KEEP := 25
-export ECO_SWAP_HOLD_ROUNDS := 3
+# The hold rounds are off: on V4's routed design the first round stopped on
+# a NULL object while it read the hold paths (runs/v4_release.rst).
+export ECO_SWAP_HOLD_ROUNDS := 0
 $(BE)/5_3_swap.stamp: $(BE)/5_2_drt.stamp FORCE
-	$(call stamp,$< $(BE_FLOW)/eco_swap.tcl $(BE_FLOW)/eco_report.tcl $(BE_FLOW)/eco_extract.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(DONT_USE_CELLS) $(HOLD_CELLS) $(HOLD_MARGIN) $(ECO_SWAP_SETUP_MARGIN) $(ECO_SWAP_SETUP_KEEP) $(ECO_SWAP_HOLD_KEEP) $(ECO_SWAP_HOLD_ROUNDS))
+	$(call stamp,$< $(BE_FLOW)/eco_swap.tcl $(BE_FLOW)/eco_report.tcl $(BE_FLOW)/eco_extract.tcl $(BE_TIMING),$(BE_LIBS) $(RCX_RULES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(GRT_ADJUSTMENT) $(DONT_USE_CELLS) $(HOLD_CELLS) $(HOLD_MARGIN) $(ECO_SWAP_SETUP_MARGIN) $(ECO_SWAP_SETUP_KEEP) $(ECO_SWAP_HOLD_KEEP) $(ECO_SWAP_HOLD_ROUNDS))
 $(BE)/5_3_swap.odb: $(BE)/5_3_swap.stamp | $(BE)/5_2_drt.odb
 	$(call backend_stage,$(BE)/5_2_drt.odb,$(BE_OPENROAD) $(BE_FLOW)/eco_swap.tcl)
 

@@ -1,8 +1,22 @@
 read_db $::env(INPUT_DB)
-if {![grt::have_detailed_route [ord::get_db_block]]} { error "eco: the database holds no detailed route" }
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/eco_report.tcl
 set block [ord::get_db_block]
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} { error "eco: $unrouted nets have no routed wire" }
+
+# A swap marks the cell's nets for the global router, which must hold its
+# grid by then (signal 11 in addDirtyNet without it). The incremental route
+# is opened on the routed design's guides and never closed, so no net is
+# routed again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+if {![grt::have_routes]} { error "eco: the database holds no global route guides" }
+global_route -start_incremental
 set build [file dirname $::env(OUTPUT_DB)]
 
 # timing on the routed wires
@@ -126,9 +140,9 @@ for {set round 1} {$round <= $::env(ECO_SWAP_HOLD_ROUNDS)} {incr round} {
     set taken 0
     foreach pin [[$path_end path] pins] {
       if {$taken == 2} break
-      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[$inst isDoNotTouch] || [dict exists $swaps [$inst getName]]} continue
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $swaps [$inst getName]]} continue
       set master [[$inst getMaster] getName]
       lassign [vt_of $master] base vt
       if {$base eq "" || $vt eq "R"} continue

@@ -185,6 +185,14 @@ The first routed figures, B4's, were -232.9 ps and -117.9 ps at the outputs.
      - Each ungated leaf of ``clk`` brought to the balance's branch target with tree buffers in front of it, timed on the balance stage's global route (4f603f7). On W1's tree the ungated leaves spread from 506 to 565 ps, later the more leaves their parent drives.
      - At global route after the repairs, against W1: register paths -1.9 against -5.5 ps, outputs -7.2 against -25.4 ps, inputs -2.9 against -9.4 ps, the ``wake_ready`` gate enables -68.6 against -29.8 ps from that path's data buffering; 87 tree buffers, 1,653 hold buffers against 1,633. Kept, and routed in V4.
      - w1_w2_leaf_balance.rst
+   * - V4
+     - W2's leaf balance, routed and signed off (clean clone of 4f603f7).
+     - Sign-off -50.4 ps over 233 endpoints (TNS -2.80 ns), against V3's -50.4 ps over 321 (-3.95 ns); worst ``u_coalescer.wr_done_reg`` to ``u_coalescer.ready[1][3]_reg``; outputs -32.2 ps (7). Kept.
+     - v4_pass.rst
+   * - E6
+     - The threshold swap ECO on V4's routed database: cells swapped to faster R, L or SL twins only, which share every wire, so nothing is routed again; hold-critical cells, the tree and the barred families kept.
+     - In the final report of its own fill and final stages -40.9 ps, TNS -96.7 ps, against -50.4 ps and -2,894.9 ps; hold broke, -44.8 ps at FF and -10.1 ps at SS (V4: -10.9 ps, met), through swapped flops into the data macros, which the stage's own timing did not show. Not kept (``ECO_STAGE`` stays 0).
+     - v4_pass.rst
 
 K4's sign-off paths were read for their cause (its timing reports at SS, function mode).
 Of its 313 failing setup endpoints (the 299 registers and 14 outputs), 130 run from one coalescer station line register to another and 74 more start at a station line; the rest are spread over the fetch units' command and tag registers and six cluster outputs.

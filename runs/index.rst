@@ -509,3 +509,23 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - not run
      - not read
      - w1_w2_leaf_balance.rst
+   * - V4
+     - 4f603f7 (the leaf balance; clean clone, 11 threads)
+     - sign-off; SIGNOFF FAIL only on the stale electrical pending row (25 passed; slack, clocks open), not a release
+     - -50.4 (sign-off; 233 endpoints; -65.6 at global route)
+     - -2,796
+     - -10.9 (TT and SS met)
+     - none
+     - 0 after detailed routing
+     - 121,347 placed cells
+     - v4_pass.rst
+   * - E6
+     - 8d9a5a1 and later (threshold swap ECO stage), V4's routed database
+     - ECO stage, fill and final database; not signed off
+     - -40.9 (final report)
+     - -97
+     - -44.8 (-10.1 at SS)
+     - none
+     - unchanged wires
+     - 121,347 placed cells
+     - v4_pass.rst

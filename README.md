@@ -22,11 +22,11 @@ Every figure in the targets table below is V3's unless another run is named.
 V3's failing setup paths are launched later than they are captured, and the tree's leaf stage grows with the leaf's distance from its parent; three changes on that cause were judged at global route on V3's databases and none is kept (runs/v3_release.rst: leaves delayed by their slack, the builder's multi-level clustering, which it ignores here, and the last level cloned by location, -77.0 ps against -26.4 ps).
 V3's stage logs equal those of V2 (below) line for line up to the final report, since the commits in between mend only V2's netlist fault and records.
 
-**Since release 1.1** (runs/w1_w2_leaf_balance.rst):
-- main's flow rebuilt on the machine that replaced V3's (run W1) gives V3's netlist but another placement, so V3's figures are not repeated exactly; the build repeats on one machine (V4's placement equals W1's);
-- the balance stage brings each ungated leaf of `clk` to the branch target with tree buffers in front of the early ones (4f603f7), because the leaves spread over about 60 ps on the global route, later the more leaves their parent drives; at global route this improved register paths (-1.9 against -5.5 ps), outputs (-7.2 against -25.4 ps) and inputs, while the `wake_ready` gate enable read -68.6 against -29.8 ps from a slower buffering of its port path (run W2);
-- a threshold swap ECO stage on the routed design (8d9a5a1, `ECO_STAGE=swap`, off by default) repairs setup and hold by swapping cells between their R, L and SL twins only, which share every wire and pin shape, so no net is routed again; on W1's global-route estimate it took setup TNS from -216.1 to -131.4 ps with hold unchanged, and it has not yet run on a routed design;
-- pass V4, `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of 4f603f7, was started as the next release build; its global route equals W2's.
+**Since release 1.1** (runs/w1_w2_leaf_balance.rst, runs/v4_pass.rst):
+- main's flow rebuilt on the machine that replaced V3's (run W1) gives V3's netlist but another placement, so V3's figures are not repeated exactly; the build repeats on one machine (V4's stages equal W1's and W2's);
+- the balance stage brings each ungated leaf of `clk` to the branch target with tree buffers in front of the early ones (4f603f7), because the leaves spread over about 60 ps on the global route, later the more leaves their parent drives (run W2);
+- **pass V4**, `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of 4f603f7 with an empty build folder, routed clean and reads setup -50.4 ps over 233 endpoints (TNS -2.80 ns, V3: 321 and -3.95 ns), outputs -32.2 ps (7), FF hold -10.9 ps (7) with TT and SS met, 4 clock pins over the slew limit (V3: 11) and no signal pin over it (V3: 3); its `signoff run` ended SIGNOFF FAIL, because nothing failed under the electrical pending row any more, so V4 is not a release and its `--record` row was not committed; the row is removed since;
+- a threshold swap ECO stage on the routed design (`ECO_STAGE=swap`, flow/eco_swap.tcl, off by default) swaps cells between their R, L and SL twins only, which share every wire and pin shape, so no net is routed again; on V4's routed database (run E6) the final report after it reads setup -40.9 ps (TNS -0.10 ns, against -2.89 ns), but hold broke (-44.8 ps at FF, -10.1 ps at SS) on paths through swapped flops into the data macros, which the stage's own timing after the swaps did not show, so it is not kept; its hold rounds are off, since they stopped on V4.
 
 **Release 1.0** is commit 8fa99f1, tagged `v1.0`, built as pass V1 (runs/v1_release.rst): SIGNOFF OPEN with setup -132.0 ps over 1,400 endpoints, outputs -14.1 ps, FF hold -18.9 ps, port-register skew 64.5 ps (103 over), 23 clock slew pins and 169 signal slew pins.
 V1 did not repeat pass R2, the routed design before it, because the synthesis script of that time named merged nets differently from run to run (fixed in dc29be7 and c6995ef, below), so a clean rebuild of release 1.0 can differ from V1's figures.
@@ -66,15 +66,16 @@ Closed:
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V3 places 121,338, and sign-off's size check passes (V1: 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits);
 - synthesis repeats exactly from identical inputs in any build folder from c6995ef on (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
 - on V3 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass (25), and the port-register skew and port buffer items pass inside the open clocks and electrical checks;
+- on V4 (sign-off of a clean clone of 4f603f7): the same 25 checks pass, and every item of electrical passes; its own steps pass the scan shift run (1,986 bits on 16 chains), the four-state run, the floorplan check, the bus plan check and the SLVT check;
 - on V3 (the steps of `make signoff`): the scan shift run (16 chains, 1,986 bits), the four-state run, the floorplan check (0 of 1,006 M7 signal wire positions on reserved tracks) and the SLVT check (1.3%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
 
 Open (the sign-off items each with its figure in signoff/pending, and runs/closure_attempts.rst lists the attempts on each):
-- setup -50.4 ps at SS (321 endpoints; worst `u_coalescer.head_same[4][3]_reg` to `u_coalescer.ready[2][1]_reg`), outputs -39.3 ps (5, `cluster5_rsp_line[86]`) and hold -9.0 ps at FF (16), -6.0 ps at TT (4) and -5.3 ps at SS (2); every failing register-to-register setup path is launched later than it is captured by more than its miss, and the tree's leaf stage takes 29.7 to 87.7 ps, growing with the leaf's distance from the buffer above it, which drives up to 22 leaves (runs/v3_release.rst);
-- clocks: 11 clock pins over the 60 ps slew at TT (worst 117.0 ps); port-register skew passes;
-- electrical: 3 pins over the 0.32 ns slew limit at SS (worst 0.328 ns); every scan port meets a buffer;
-- the post-route ECO stage, now off by default, has never produced a routed result (E2 killed for memory, E3 and E4 stopped by DRT-1231 on pins of untouched nets, E5 stopped by GRT-0228 in the resizer's incremental global route; runs/e2_e3_post_route_eco.rst);
-- the clock tree is over its spread budget: 113.9 ps at the slow corner, extracted, against 94.3 ps; its latest register (560.5 ps) is within the insertion budget of 565.8 ps (`make clock_report` in V3's `make signoff`);
-- the bus plan check fails on V3's final database on one item: the bank read bus has 30.3% of its wire on M2 and M3, against at most 30%, with every stretch within 100 um (V1 failed on one 103.2 um stretch);
+- setup -50.4 ps at SS on V4 (233 endpoints, TNS -2.80 ns; worst `u_coalescer.wr_done_reg` to `u_coalescer.ready[1][3]_reg`), outputs -32.2 ps (7, `cluster2_rsp_line[196]`) and hold -10.9 ps at FF (7, a crossbar station flop to a scan input), met at TT and SS; the failing register paths are launched later than they are captured (runs/v3_release.rst), the `wake_ready` clock gate enable is second at -42.9 ps, and the threshold swap ECO (E6) reached -40.9 ps but broke hold (runs/v4_pass.rst);
+- clocks: 4 clock pins over the 60 ps slew at TT on V4 (worst 72.6 ps; V3: 11, 117.0 ps); port-register skew passes;
+- the electrical class is closed on V4 (no pin over the slew limit, every scan port meets a buffer), but V4's verdict was FAIL on its stale pending row, which is removed since, so no release build has yet closed it;
+- the post-route ECO: the routed ECO stage has never produced a routed result (E2 killed for memory, E3 and E4 stopped by DRT-1231 on pins of untouched nets, E5 stopped by GRT-0228 in the resizer's incremental global route; runs/e2_e3_post_route_eco.rst), and the threshold swap stage, which routes nothing, broke hold on V4 (E6); both are off by default;
+- the clock tree is over both budgets on V4: spread 109.4 ps against 94.3 ps and latest register 574.2 ps against 565.8 ps at the slow corner, extracted (`make clock_report` in V4's `make signoff`; V3: 113.9 and 560.5 ps); the leaf balance adds its buffers in front of early leaves, and 25 leaves stayed late;
+- the bus plan check passes on V4's final database (bank read bus at 30.0% on M2 and M3, at most 30%; every stretch within 100 um), where it failed on V3 at 30.3%, so the share has no margin;
 - release 1.0 was built with the old synthesis script, so a clean rebuild of 8fa99f1 can differ from V1's figures;
 - doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; V3's views were made and read back, but the notes were not rewritten from them;
 - the testbench leaves five mutants of the draw on 9ff1cda alive (`signoff run --only lock,design,bench,mutants,coverage` on 02a855e). For each, no stimulus within the interface's rules was found that changes an output, so no test was added; this is reasoning, with a port comparison, not a proof:
@@ -90,6 +91,7 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 ## Targets
 
 All figures are pass V3's, the release build of f257ad0 (release 1.1), unless another run is named.
+Pass V4, `make signoff` on a clean clone of 4f603f7 (not a release, since its verdict was FAIL on the stale electrical pending row), reads: setup -50.4 ps over 233 endpoints (2.80 ns), outputs -32.2 ps (7), hold -10.9 ps at FF (7) and met at TT and SS, 4 clock pins over the slew limit (worst 72.6 ps), no signal pin over it, clock spread 109.4 ps and latest register 574.2 ps, bus plan passed at 30.0%, SLVT 1.4% (1,754 of 121,347 cells), IR drop 1.94% and 157.8 mW (estimates), and 1,128 M7 signal wire positions, none on a reserved track (runs/v4_pass.rst).
 
 | target | required | measured | run |
 |---|---|---|---|

@@ -48,7 +48,42 @@ Sign-off
 
 The worst FF hold path runs from ``u_crossbar.gen_station[3].data_q[228]_reg`` to the scan input of ``u_fetch5.skid_line[246]_reg``.
 The flow's final report reads the same setup and hold figures as sign-off, and puts the ``wake_ready`` gate enable (``u_fetch1.u_gate_out.u_icg/ENA``) second at -42.9 ps, where it read -68.6 ps at global route.
-The steps of ``make signoff`` after ``signoff run`` are listed in the README as they finished.
+The steps of ``make signoff`` after ``signoff run`` ended 7 passed and 2 failed (``signoff run`` and the clock budgets): the scan shift run (1,986 bits on 16 chains), the four-state run, the floorplan check (1,128 M7 signal wire positions, none on a reserved track), the bus plan check (bank read at 30.0% on M2 and M3, every stretch within 100 um), the SLVT check (1.4%), the views (13 of 13 damaged views caught) and the netlist latency runs pass.
+The clock report reads a ``clk`` spread of 109.4 ps against 94.3 ps and a latest register at 574.2 ps against 565.8 ps at the slow corner (V3: 113.9 and 560.5 ps); the fast corner is within both.
+
+.. list-table:: Latency runs on V4's routed netlist, slow-corner delays, 0.943 ns
+   :header-rows: 1
+
+   * - cluster
+     - hit cycles
+     - fill cycles
+     - fill margin
+   * - 1
+     - 4
+     - 8
+     - 57 ps
+   * - 2
+     - 4
+     - 8
+     - 21 ps
+   * - 3
+     - 4
+     - 8
+     - 53 ps
+   * - 4
+     - 4
+     - 8
+     - 67 ps
+   * - 5
+     - 4
+     - 8
+     - 36 ps
+   * - 6
+     - 4
+     - 8
+     - 53 ps
+
+Every port transfers 271.47 Gb/s in the workload run.
 
 The threshold swap ECO on V4 (E6)
 ---------------------------------

@@ -66,7 +66,7 @@ Closed:
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2); V3 places 121,338, and sign-off's size check passes (V1: 89,424 cells, buffers and ties aside, against at most 147,000 for the 98,000 of the locked limits);
 - synthesis repeats exactly from identical inputs in any build folder from c6995ef on (runs Y1 and Y2); from dc29be7 to 587f03c it repeats only in build folders whose paths have the same length, because the old script's netlist followed the length of the paths that Yosys stores (run Y2);
 - on V3 (sign-off): lock, design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals pass (25), and the port-register skew and port buffer items pass inside the open clocks and electrical checks;
-- on V4 (sign-off of a clean clone of 4f603f7): the same 25 checks pass, and every item of electrical passes; its own steps pass the scan shift run (1,986 bits on 16 chains), the four-state run, the floorplan check, the bus plan check and the SLVT check;
+- on V4 (sign-off of a clean clone of 4f603f7): the same 25 checks pass, and every item of electrical passes; its own steps pass the scan shift run (1,986 bits on 16 chains), the four-state run, the floorplan check, the bus plan check, the SLVT check, the hand-off views (made and read back, 13 of 13 damaged views caught) and the latency and workload runs on the routed netlist with slow-corner delays at 0.943 ns (every cluster: hit 4, fill 8, fill margins 21 to 67 ps, 271.47 Gb/s); `make signoff` ended 7 passed, 2 failed (`signoff run`, clock budgets);
 - on V3 (the steps of `make signoff`): the scan shift run (16 chains, 1,986 bits), the four-state run, the floorplan check (0 of 1,006 M7 signal wire positions on reserved tracks) and the SLVT check (1.3%) pass; the hand-off views are made and read back with 13 of 13 damaged views caught; the latency and workload runs on the routed netlist with slow-corner delays pass at 0.943 ns on every cluster.
 
 Open (the sign-off items each with its figure in signoff/pending, and runs/closure_attempts.rst lists the attempts on each):
@@ -77,7 +77,7 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 - the clock tree is over both budgets on V4: spread 109.4 ps against 94.3 ps and latest register 574.2 ps against 565.8 ps at the slow corner, extracted (`make clock_report` in V4's `make signoff`; V3: 113.9 and 560.5 ps); the leaf balance adds its buffers in front of early leaves, and 25 leaves stayed late;
 - the bus plan check passes on V4's final database (bank read bus at 30.0% on M2 and M3, at most 30%; every stretch within 100 um), where it failed on V3 at 30.3%, so the share has no margin;
 - release 1.0 was built with the old synthesis script, so a clean rebuild of 8fa99f1 can differ from V1's figures;
-- doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; V3's views were made and read back, but the notes were not rewritten from them;
+- doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; V3's and V4's views were made and read back, but the notes were not rewritten from them;
 - the testbench leaves five mutants of the draw on 9ff1cda alive (`signoff run --only lock,design,bench,mutants,coverage` on 02a855e). For each, no stimulus within the interface's rules was found that changes an output, so no test was added; this is reasoning, with a port comparison, not a proof:
   - `station_higher_next` (coalescer, bit 0 of `d + CLUSTERS - station_turn_next` stuck at 0 for cluster 2) decides only whether cluster 2 outranks cluster 4, whose rank always differs by two, so the compare is the same for all eight turn values;
   - `bypass[1]` ignoring a write to bank 1 changes nothing, because the write clears `granted[1]`, and `bypass` reaches state only together with `granted` or a picked entry;

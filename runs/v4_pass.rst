@@ -12,6 +12,10 @@ Its ``signoff run`` ended SIGNOFF FAIL: 25 checks passed, slack and clocks staye
 So V4 closes the electrical class, but the verdict of this build is FAIL, and V4 is not a release; release 1.1 (V3) stands.
 The row is removed on main after V4, and its ``--record`` row was not committed.
 
+.. image:: ../doc/images/v4_routed.png
+
+The picture is V4's final database, drawn by ``flow/layout_image.py`` in the style of the README's picture of V3.
+
 Sign-off
 --------
 

@@ -3,6 +3,7 @@ module fetch_unit #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         scan_en,
 
   input  logic         req_valid,
@@ -291,6 +292,7 @@ module fetch_unit #(
 
   logic                 ready_blocked;
   logic                 ready_next;
+  logic                 command_taking;
 
   // tag clear after reset
   always_ff @(posedge clk) begin
@@ -1073,7 +1075,7 @@ module fetch_unit #(
       logic room_in_table;
 
       assign room_for_reply = 3'(q == 1 || (lookup_valid && stall)) + 3'(lookup_valid || stall) + 3'(valid_next) + 3'(skid_next) <= 3'd3;
-      assign room_in_table = !table_short[2'(compare_valid) + 2'(lookup_valid) + 2'(q)];
+      assign room_in_table = !table_short[2'(compare_valid) + 2'(lookup_valid) + 2'(q) + 2'(command_taking)];
       assign room[q] = room_for_reply && room_in_table && !lock_waiting && !ready_blocked;
     end
 
@@ -1380,10 +1382,16 @@ module fetch_unit #(
     end
   end
 
+  // a command allocates only with the pipeline empty, and its entry is in table_short from the next edge,
+  // so room_in_table counts it in the cycle of its decision like a lookup in the pipeline
+  assign command_taking = command_allocation != '0;
+
   assign ready_next = request_taken ? case_ready_taken[port_case] : case_ready_idle[port_case];
 
+  // rst_early is the core reset one clk edge before rst, so req_ready is 0 as sampled at the edge at which rst
+  // acts, and no request transfers into a unit in reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_early) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= ready_next;
@@ -1397,6 +1405,8 @@ module fetch_unit #(
         else $error("miss table full at allocation");
       assert (!(allocate && command_allocation != '0))
         else $error("lookup and command allocation in one cycle");
+      assert (!(command_taking && (lookup_valid || compare_valid)))
+        else $error("command allocation with a lookup in the pipeline");
       assert (!(send_pending && !entry_valid[send_entry]))
         else $error("send queue head names a free entry");
       assert (!(fill_valid && fill_reg_valid && !fill_move))

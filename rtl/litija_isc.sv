@@ -89,6 +89,7 @@ module litija_isc #(
 );
 
   logic [8:0]           rst;
+  logic                 rst_early;
   logic                 ring_rst;
 
   logic [5:0]           miss_valid;
@@ -136,14 +137,16 @@ module litija_isc #(
     .Copies (9)
   ) u_core_reset (
     .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .rst_n     (rst_n),
+    .rst       (rst),
+    .rst_early (rst_early)
   );
 
   reset_sync u_ring_reset (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .rst   (ring_rst)
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .rst       (ring_rst),
+    .rst_early ()
   );
 
   // cluster 1
@@ -152,6 +155,7 @@ module litija_isc #(
   ) u_fetch1 (
     .clk         (clk),
     .rst         (rst[0]),
+    .rst_early   (rst_early),
     .scan_en     (scan_en),
     .req_valid   (cluster1_req_valid),
     .req_ready   (cluster1_req_ready),
@@ -186,6 +190,7 @@ module litija_isc #(
   ) u_fetch2 (
     .clk         (clk),
     .rst         (rst[1]),
+    .rst_early   (rst_early),
     .scan_en     (scan_en),
     .req_valid   (cluster2_req_valid),
     .req_ready   (cluster2_req_ready),
@@ -220,6 +225,7 @@ module litija_isc #(
   ) u_fetch3 (
     .clk         (clk),
     .rst         (rst[2]),
+    .rst_early   (rst_early),
     .scan_en     (scan_en),
     .req_valid   (cluster3_req_valid),
     .req_ready   (cluster3_req_ready),
@@ -254,6 +260,7 @@ module litija_isc #(
   ) u_fetch4 (
     .clk         (clk),
     .rst         (rst[3]),
+    .rst_early   (rst_early),
     .scan_en     (scan_en),
     .req_valid   (cluster4_req_valid),
     .req_ready   (cluster4_req_ready),
@@ -288,6 +295,7 @@ module litija_isc #(
   ) u_fetch5 (
     .clk         (clk),
     .rst         (rst[4]),
+    .rst_early   (rst_early),
     .scan_en     (scan_en),
     .req_valid   (cluster5_req_valid),
     .req_ready   (cluster5_req_ready),
@@ -322,6 +330,7 @@ module litija_isc #(
   ) u_fetch6 (
     .clk         (clk),
     .rst         (rst[5]),
+    .rst_early   (rst_early),
     .scan_en     (scan_en),
     .req_valid   (cluster6_req_valid),
     .req_ready   (cluster6_req_ready),

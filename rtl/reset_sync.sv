@@ -3,7 +3,8 @@ module reset_sync #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  output logic [Copies-1:0] rst
+  output logic [Copies-1:0] rst,
+  output logic              rst_early
 );
 
   logic stage;
@@ -16,6 +17,8 @@ module reset_sync #(
     always_ff @(posedge clk) begin
       rst[0] <= stage;
     end
+
+    assign rst_early = rst[0];
   end else begin : g_copies
     // A synchroniser's first stage may feed its second stage alone: copies of
     // the second stage could each resolve a metastable first stage
@@ -26,6 +29,9 @@ module reset_sync #(
     always_ff @(posedge clk) begin
       settled <= stage;
     end
+
+    // the second stage rises and falls one clk edge before the copies
+    assign rst_early = settled;
 
     // one output flop for each unit
     // Synthesis merges equal flops, and a single output flop that reached

@@ -36,6 +36,7 @@ module store_control (
   logic         req_seen;
   logic         stale;
   logic         withdrawn;
+  logic         ran;
   logic         finish;
   logic [2:0]   op;
   logic [2:0]   cluster;
@@ -68,7 +69,8 @@ module store_control (
     end
   end
 
-  // a request that is high during the core reset belongs to a command from before it, so it is acknowledged as dropped and not run.
+  // a request that is high during the core reset belongs to a command from before it, so it is acknowledged and not run,
+  // as dropped unless its command had run (ran below).
   // a request that falls while its command runs was withdrawn by a ring reset. the command finishes without an
   // acknowledge, which would otherwise answer the next request.
   always_ff @(posedge clk) begin
@@ -82,8 +84,10 @@ module store_control (
       case (state)
         IDLE: begin
           if (req_seen && stale) begin
-            reply_refused <= 1'b0;
-            reply_dropped <= 1'b1;
+            if (!ran) begin
+              reply_refused <= 1'b0;
+            end
+            reply_dropped <= !ran;
             ring_ack <= 1'b1;
             state <= ACK;
           end else if (req_seen) begin
@@ -132,6 +136,18 @@ module store_control (
           end
         end
       endcase
+    end
+  end
+
+  // ran is set once the request's command has had its effect and is kept over a core reset until the request falls,
+  // so a command cut by a core reset after it ran is not reported dropped. the store takes a WRITE at the edge that
+  // ends a cycle with wr_valid, even an edge at which the core reset acts. an UNLOCK, INVALIDATE or COUNT has run
+  // when it finishes. a LOCK's effect is lost with the core reset, so a LOCK is reported dropped.
+  always_ff @(posedge clk) begin
+    if (!req_seen) begin
+      ran <= 1'b0;
+    end else if (wr_valid || (state == RUN && finish && op != OP_LOCK)) begin
+      ran <= 1'b1;
     end
   end
 

@@ -212,7 +212,8 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain.
 Both are active low, asynchronous at the pin and synchronised inside by two flops of their own clock, and each must be held for at least four cycles of that clock.
 The core reset then passes a third level, one flop for each of the nine units that it resets, so it takes effect one ``clk`` edge later than the ring reset does on ``ring_clk``.
-The chip can assert and release them in any order, and either one alone.
+At power-up, ``rst_n`` must stay low until the ring reset has acted (two ``ring_clk`` edges after ``ring_rst_n`` falls), because until then the ring node's framing and command registers hold their power-up values and can raise a command request that a core out of reset would run.
+After that, either reset can be asserted and released alone, in any order.
 The interface document, section "Clocks and resets", gives what each reset does at the ports.
 
 .. list-table::
@@ -221,7 +222,9 @@ The interface document, section "Clocks and resets", gives what each reset does 
    * - event
      - ports
    * - fourth ``clk`` edge after ``rst_n`` falls
-     - ``req_ready``, ``rsp_valid`` and ``wake_valid`` are 0 on every cluster port
+     - ``req_ready`` is 0 as sampled at this edge on every cluster port, so no request transfers
+   * - fifth ``clk`` edge after ``rst_n`` falls
+     - ``rsp_valid`` and ``wake_valid`` are 0 as sampled at this edge on every cluster port
    * - ``rst_n`` rises
      - ``req_ready`` stays 0 while each fetch unit clears its 64 tag words, at most 70 ``clk`` cycles
    * - third ``ring_clk`` edge after ``ring_rst_n`` falls

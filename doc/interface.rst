@@ -36,21 +36,28 @@ Clocks and resets
      - scan chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
 
 A reset must be held for at least four cycles of its own clock.
+At power-up, ``rst_n`` must stay low until the ring reset has acted (two ``ring_clk`` edges after ``ring_rst_n`` falls).
+After that, either reset can be asserted and released alone, in any order.
 The internal ring reset starts two ``ring_clk`` edges after ``ring_rst_n`` falls and ends two edges after it rises. The internal core reset starts three ``clk`` edges after ``rst_n`` falls and ends three edges after it rises: a two-flop synchroniser, then one copy of its output flop for each unit.
 
 Core reset
-   From the fourth ``clk`` edge after ``rst_n`` falls, ``req_ready``, ``rsp_valid`` and ``wake_valid`` are 0 on every cluster port, and every outstanding request, reply, miss and fill is dropped.
+   Counting the first rising ``clk`` edge after ``rst_n`` falls as edge 1, ``req_ready`` is 0 as sampled at edge 4 and at every edge after it, so no request transfers at edge 4.
+   ``rsp_valid`` and ``wake_valid`` are 0 as sampled from edge 5 on, so a reply or a fill that was offered can still transfer at edge 4.
+   Every other outstanding request, reply, miss and fill is dropped.
    Threads that were parked are never woken, so a cluster must treat all of its threads as free after a core reset.
    Lock bits, cached lines, pseudo-LRU state and miss counters are lost.
    The shared store keeps its contents.
    After the internal reset ends, each fetch unit writes zero to its 64 tag words, and ``req_ready`` stays 0 until that is done (at most 70 ``clk`` cycles after ``rst_n`` rises).
    A ring command that is pending when the core reset starts is dropped and reported with the *dropped* status.
+   A request that the core's synchroniser shows in the last ``clk`` cycle of the internal core reset (the cycle that ends at the third edge after ``rst_n`` rises) is not run after the reset, and a request that appears later runs.
    A command that the core had already started may complete or be dropped.
+   A command that had run before the reset (a WRITE that wrote the store, or an UNLOCK, INVALIDATE or COUNT that finished) reports *dropped* at 0, and a LOCK that had run reports *dropped*, because its lock is lost with the reset.
    No command is run twice.
 
 Ring reset
    From the third ``ring_clk`` edge after ``ring_rst_n`` falls, ``ring_out_frame`` and ``ring_out_data`` are 0, and incoming bytes are neither taken nor forwarded.
    After the ring reset ends, the ring node ignores the ring until it has seen ``ring_in_frame`` low for one cycle, so a frame that was cut by the reset is dropped whole.
+   ``ring_in_frame`` at 0 at the first ``ring_clk`` edge after the internal ring reset ends counts as that cycle, so a header at the next edge is taken.
    A command that the ring node had handed to the core before its reset may complete or be dropped, and its reply is lost.
    The cluster ports are not affected by a ring reset.
 
@@ -131,8 +138,7 @@ A hit reply and a fill are never offered in the same cycle, because they share `
 A miss reply and a fill can be offered and can transfer in the same cycle.
 ``req_ready`` can fall in any cycle, and it does not depend on ``req_valid`` in the same cycle.
 
-A fill is offered only after the miss replies of every thread in its mask have transferred.
-When a reply and a fill transfer at the same edge, the reply counts first.
+A fill is first offered in the cycle after the edge at which the last miss reply of a thread in its mask transferred.
 
 The cluster must keep these rules, and the testbench asserts them:
 
@@ -162,7 +168,7 @@ The bounds hold while the cluster keeps ``rsp_ready`` and ``wake_ready`` at 1.
      - always
    * - fill of a miss
      - at most 9
-     - no other miss and no ring WRITE in the block within 9 cycles, whatever the hit traffic of any cluster
+     - no other miss and no ring WRITE in the block within 9 cycles, whatever the hit traffic of any cluster; a LOCK that fetches a line and a fill still owed to an earlier miss count as other misses
    * - fill of a miss under contention
      - no bound in edges
      - every fill arrives while the cluster keeps ``rsp_ready`` and ``wake_ready`` at 1; at most 7 earlier misses of the same cluster have their requests sent ahead of it
@@ -199,7 +205,7 @@ Where requests meet
 
    * - case
      - outcome
-   * - two threads of one cluster miss on one line, in the same or in consecutive requests
+   * - two threads of one cluster miss on one line before its fill has reached the fetch unit
      - the second merges into the first's miss entry; one fill wakes both
    * - a thread misses on a line whose fill has already reached the fetch unit but is not yet in the cache
      - a new miss entry and a new bank read; the thread is woken by the second fill; the line is written into the cache at most once
@@ -212,7 +218,7 @@ Where requests meet
    * - misses to two lines in one bank, in the same cycle
      - one read a cycle; the order between clusters is free, and the bound of 9 applies only to the first
    * - misses to four lines in four banks for one cluster
-     - one read a cycle reaches the cluster; the other banks serve other clusters meanwhile
+     - one read a cycle reaches the cluster; the other banks serve other clusters meanwhile, and a miss of another cluster in one of these banks has no bound in edges (fill of a miss under contention)
    * - a lock, unlock or invalidate of a cluster while it has misses outstanding
      - the fills still reach their threads; after an invalidate, fills that were outstanding when it ran are not cached
    * - a store write to a line whose fill is in flight
@@ -233,6 +239,7 @@ Each fetch unit is a two-way cache of 64 sets.
 Line address bits [5:0] select the set, and bits [9:6] are the tag.
 A fill is written into an invalid way first, otherwise into the way that pseudo-LRU names, and never into a locked way.
 With both ways of the set locked, the line reaches its threads and is not cached.
+The fill of a LOCK that no thread waits for is not offered at the port.
 A fill that finds its line already in the set is not written again.
 Fills are written into the cache only in cycles without a lookup, so a line that misses while requests arrive every cycle may be delivered uncached.
 
@@ -304,6 +311,7 @@ Byte ``k`` follows the header by ``k`` cycles.
 A cluster byte holds 0 to 5 for clusters 1 to 6 in bits [2:0], and the other bits are 0.
 A cluster byte of any other value runs nothing and sets the *malformed* bit of the reply register.
 A line address is two bytes, bits [7:0] first, then bits [9:8] in bits [1:0].
+Bits [7:2] of its second byte are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +351,7 @@ A line address is two bytes, bits [7:0] first, then bits [9:8] in bits [1:0].
    * - 7
      - none
      - any
-     - status unknown command; nothing is run
+     - status unknown command, also while a command runs; nothing is run
 
 A frame that is taken but ends before its last byte, or goes on past it, runs nothing, and sets the *malformed* bit of the reply register.
 READ is served from the ring domain at once, so it is never busy.
@@ -379,6 +387,8 @@ READ returns these five bytes.
      - the miss counter copied by the last COUNT, bits [7:0] first
 
 A command frame that is taken clears bits 1 to 3 and sets *busy*.
+A NOP changes no bit of the reply register.
+Bits 1 to 3 and bytes 2 to 5 take the running command's result when the core answers, while *busy* stays 1 until the handshake is idle again two or three ``ring_clk`` cycles later, so a READ can show a result with *busy* set.
 The ring reset clears the reply register.
 
 Lock, unlock and invalidate

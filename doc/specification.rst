@@ -128,6 +128,7 @@ The 64x28 tag macro holds one tag word a set, both ways in one word, since the m
 
 Pseudo-LRU is one flop a set, naming the way to replace next.
 A hit and a fill set it to the other way.
+LOCK and UNLOCK leave it unchanged, apart from the fill of a LOCK that fetches its line, which sets it like any fill.
 A hit is written one cycle after its compare, so that the hit compare does not reach the 64 flop enables.
 A fill written to the same set in the hit's compare cycle cancels that hit, as it would have overwritten it, and every reader of the flops applies a pending hit itself.
 
@@ -182,7 +183,7 @@ Miss table
 A lookup that misses on a line in the table sets its thread's bit in that entry.
 Otherwise it allocates the lowest free entry, and one miss request leaves for the coalescer.
 A free entry copies the compare stage's tag word in every cycle, so that the copy is in place when the entry is allocated.
-``req_ready`` falls before a request could find the table full, counting the lookups already in the pipeline.
+``req_ready`` falls before a request could find the table full, counting the lookups already in the pipeline and a LOCK's allocation in the cycle of its decision.
 The number of free entries is kept as a registered thermometer that moves by one place for each entry freed or taken, with the compare stage's allocation applied last, so ``req_ready`` never waits on a count of the table.
 
 An entry is freed when its fill leaves the fill register.
@@ -373,8 +374,10 @@ The reply (status and counter) crosses back as held data qualified by the acknow
 
 After either reset, each side waits for the other side to be idle before it starts anything.
 The synchronisers are not reset, so at the end of a core reset the store control sees the request as it stands.
-A request that is high during or just after a core reset is acknowledged with the *dropped* status and not run, and the store control runs nothing until it has seen the request low, so a command is never repeated.
-Because the caches and locks are lost with the core reset, *dropped* can also be reported for a LOCK that ran just before it.
+A request that the store control's synchroniser shows in the last ``clk`` cycle of the internal core reset is acknowledged and not run, and the store control runs nothing until it has seen the request low, so a command is never repeated.
+A request that appears later runs.
+The acknowledge reports *dropped* unless the command had run before the reset, which a flag that the core reset does not clear records until the request falls: a WRITE from the edge at which the store takes it, and an UNLOCK, INVALIDATE or COUNT when it finishes.
+A LOCK that ran is reported *dropped*, because the caches and locks are lost with the core reset.
 A request that falls while its command runs was withdrawn by a ring reset.
 That command finishes without an acknowledge, so that a stale acknowledge never answers the ring node's next request.
 After a ring reset, the ring node raises no request until the acknowledge has fallen, and ignores the ring until ``ring_in_frame`` has been low for one cycle.
@@ -411,8 +414,8 @@ Sizes and margins
      - 4
      - a miss request reaches the station one edge after it leaves, and the credit needs two more edges to return; four entries keep one request a cycle flowing
    * - miss-table entries
-     - ``MISS_ENTRIES`` = 8 (4 to 12 allowed)
-     - at four lines a cycle each cluster needs about 0.67 x the loaded miss latency outstanding, and an entry lives at least five cycles, so 4 entries would cap a cluster at 0.8 fills a cycle before any queueing; 8 was kept although 4 comes nearer the planned cell count (run S1)
+     - ``MISS_ENTRIES`` = 8 (7 or more meets the fill rate)
+     - an entry is held from the ``req_ready`` decision that counts its lookup until its fill leaves the fill register, about nine cycles, so a cluster's share of four lines a cycle (0.67 fills) needs about six entries before any queueing in the banks; in the bench's all-miss window (each cluster misses every cycle on its own lines, spread evenly over the banks) the block fills 2.67, 3.34, 3.76, 4.00 and 4.00 lines a cycle with 4, 5, 6, 7 and 8 entries (run M1)
 
 Floorplan
 ---------
@@ -602,6 +605,7 @@ Each unit's macros hang on one branch of their own, taken five tree levels above
 The spread of ``clk`` over all registers is budgeted at a tenth of the period (94 ps) and its latest arrival at 60% of the period (566 ps), since 5% OCV on two unshared branches of that length costs up to 6% of the cycle.
 ``ring_clk`` drives only the ring node and the ring side of the handshake.
 Each reset is synchronised in its own domain by two flops and acts synchronously.
+The core reset's second stage drives one copy for each unit and also clears the fetch units' ``req_ready`` flops, so that ``req_ready`` is 0 at the edge at which the copies reset the units.
 
 Full scan has 16 chains, stitched by location: chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``, so no chain crosses domains and none ends on a synchroniser's first stage.
 Once the tree is built, each chain keeps its flops and is stitched again leaf by leaf, so that most shift paths join two flops on one clock buffer and need no hold buffer.

@@ -572,7 +572,7 @@ B4 placed 122,355 and D1's final netlist held 123,230.
      - s1_first_synthesis.rst
    * - S1
      - ``MISS_ENTRIES`` of 4 in place of 8.
-     - A fetch unit alone 10,110 cells at 4 entries and 11,715 at 8, about 78,000 for the block. Not taken, because four entries give at most 0.8 fills a cycle per cluster before any queueing and too few lines for the banks to find a cluster with a credit every cycle. Eight entries measured 4.0 lines a cycle.
+     - A fetch unit alone 10,110 cells at 4 entries and 11,715 at 8, about 78,000 for the block. Not taken. The reason given at S1 (an entry held five cycles, so 0.8 fills a cycle per cluster at 4 entries) understated the entry's life, which is about nine cycles; run M1 measured 2.67 lines a cycle for the block at 4 entries, and 4.00 at 7 and 8.
      - s1_first_synthesis.rst
    * - S2
      - The count measured by unit and kind, to correct the plan.

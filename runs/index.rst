@@ -529,3 +529,13 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - unchanged wires
      - 121,347 placed cells
      - v4_pass.rst
+   * - M1
+     - cf8a40a, ``MISS_ENTRIES`` 4 to 8, bench ``test=workload``
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2.67 to 4.00 lines a cycle
+     - m1_miss_table_size.rst

@@ -48,6 +48,7 @@ An area-oriented mapping of the crossbar alone halved it (17,791 to 8,909 cells)
 Synthesised alone, a fetch unit has 10,110 cells at 4 entries, 11,715 at 8 and 13,607 at 12, so 4 would come nearest 49,000, at about 78,000 cells.
 Four entries cannot reach the fill rate, though: an entry lives at least five cycles from its miss to its fill, so four entries give at most 0.8 fills a cycle per cluster before any queueing, against the 0.67 that four lines a cycle need, and the tables then hold too few lines for the banks to find a cluster with a credit every cycle.
 Eight entries give the scheduler that choice, and the workload run measured 4.0 lines a cycle with them.
+The five cycles above are too few: an entry is held for about nine, from the ``req_ready`` decision that counts its lookup until its fill leaves the fill register, and run M1 (the bench's all-miss window with 4 to 8 entries) measured 2.67, 3.34, 3.76, 4.00 and 4.00 lines a cycle for the block with 4, 5, 6, 7 and 8 entries.
 
 Worst setup slack was -191.8 ps, over 2,681 endpoints.
 Almost all of it starts at ``clusterN_rsp_ready`` (2,668 endpoints, -191.8 ps) and ``clusterN_wake_ready`` (862 endpoints, -97.2 ps), which pass about 22 gate levels of the fetch unit's port logic after their 400 ps input delay.

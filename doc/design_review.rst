@@ -51,7 +51,7 @@ First review
    * - R7
      - With a toggle handshake and separate resets, a ring reset runs an all-zero command and a core reset repeats the last one.
      - high
-     - Four-phase request and acknowledge with idle 0 on both sides. After either reset each side waits for the other to be idle, and a request seen after a core reset is acknowledged as dropped.
+     - Four-phase request and acknowledge with idle 0 on both sides. After either reset each side waits for the other to be idle, and a request seen after a core reset is acknowledged without being run, as dropped unless its command had run before the reset.
      - ``test=core_reset``; ``test=ring_reset``
    * - R8
      - A fill read before a store write waits behind ``wake_ready``, an invalidate runs, and the old line is then written as valid.
@@ -134,7 +134,7 @@ Second review
    * - S5
      - A core reset of 10 cycles can be missed by the ring domain, so the core sees the old request still high after its reset and runs the command again.
      - high
-     - After a core reset the store control acknowledges any request that it sees high as dropped, and runs nothing until it has seen the request low.
+     - After a core reset the store control acknowledges any request that it sees high without running it, as dropped unless a flag kept over the reset shows that its command had run, and runs nothing until it has seen the request low.
      - ``test=core_reset``
    * - S6
      - One thread misses while its cluster's other threads hit every cycle, and the fill waits behind hits until edge 13.

@@ -66,6 +66,15 @@ proc split_sinks {sinks parts} {
   return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
     [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
+# A middle that falls on a macro, as for registers on both sides of one, is
+# further from a row than the legaliser searches (DPL-0036 on a leaf of
+# cf8a40a's netlist), so the buffer goes to the register nearest the middle.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 proc place_at_middle {inst sinks} {
   set x 0
   set y 0
@@ -73,9 +82,26 @@ proc place_at_middle {inst sinks} {
     incr x [lindex $sink 1]
     incr y [lindex $sink 2]
   }
-  $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set nearest {}
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [lindex $sink 1] [lindex $sink 2]]
+      }
+    }
+    lassign $nearest -> x y
+    incr ::middle_on_macro
+    break
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+set ::middle_on_macro 0
 set max_sinks $::env(MAX_GATE_SINKS)
 set split_gates 0
 set copies 0
@@ -281,6 +307,7 @@ foreach inst [$block getInsts] {
 set leaf_far [lsort -real $leaf_far]
 puts [format "cts: %d of %d register leaf buffers moved to their registers' middle (%s um from it before, at most)" \
   $leaf_moved $leaf_count [expr {[llength $leaf_far] ? [format %.1f [lindex $leaf_far end]] : "none over the limit"}]]
+puts "cts: $::middle_on_macro gate copies and leaf buffers placed at their nearest register, since their middle fell on a macro"
 
 # The branches to the far pairs run about 200 um, so they get repeaters. A
 # trial that repeated every clock net over 100 um left the branch means as

@@ -66,15 +66,6 @@ proc split_sinks {sinks parts} {
   return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
     [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
-# A middle that falls on a macro, as for registers on both sides of one, is
-# further from a row than the legaliser searches (DPL-0036 on a leaf of
-# cf8a40a's netlist), so the buffer goes to the register nearest the middle.
-set ::macro_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 proc place_at_middle {inst sinks} {
   set x 0
   set y 0
@@ -82,26 +73,9 @@ proc place_at_middle {inst sinks} {
     incr x [lindex $sink 1]
     incr y [lindex $sink 2]
   }
-  set x [expr {$x / [llength $sinks]}]
-  set y [expr {$y / [llength $sinks]}]
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-    set nearest {}
-    foreach sink $sinks {
-      set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
-      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance [lindex $sink 1] [lindex $sink 2]]
-      }
-    }
-    lassign $nearest -> x y
-    incr ::middle_on_macro
-    break
-  }
-  $inst setLocation $x $y
+  $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   $inst setPlacementStatus PLACED
 }
-set ::middle_on_macro 0
 set max_sinks $::env(MAX_GATE_SINKS)
 set split_gates 0
 set copies 0
@@ -307,13 +281,32 @@ foreach inst [$block getInsts] {
 set leaf_far [lsort -real $leaf_far]
 puts [format "cts: %d of %d register leaf buffers moved to their registers' middle (%s um from it before, at most)" \
   $leaf_moved $leaf_count [expr {[llength $leaf_far] ? [format %.1f [lindex $leaf_far end]] : "none over the limit"}]]
-puts "cts: $::middle_on_macro gate copies and leaf buffers placed at their nearest register, since their middle fell on a macro"
 
 # The branches to the far pairs run about 200 um, so they get repeaters. A
 # trial that repeated every clock net over 100 um left the branch means as
 # far apart on the global route (504 to 835 ps, against 498 to 825 ps) and
 # 17 ps later at the median, so the resizer's own length is kept.
 repair_clock_nets
+
+# tree cells inside the core
+# On cf8a40a's placement the builder put clkbuf_leaf_19_clk, which drives
+# four gate copies, above the core's top row, where the legaliser finds no
+# site (DPL-0036). Any cell that lies past the core's edge is brought inside
+# it first.
+set core [$block getCoreArea]
+set clamped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set cx [expr {max([$core xMin], min($x, [$core xMax] - [$box getDX]))}]
+  set cy [expr {max([$core yMin], min($y, [$core yMax] - [$box getDY]))}]
+  if {$cx == $x && $cy == $y} continue
+  $inst setLocation $cx $cy
+  incr clamped
+}
+puts "cts: $clamped cells brought inside the core before legalising"
 
 # legalise the tree
 detailed_placement

@@ -1,10 +1,14 @@
-module litija_isc_tb;
+module litija_isc_tb #(
+  // the design's miss table size, which the bench can neither read nor override
+  parameter int MISS_ENTRIES = 8
+);
 
   localparam int CLUSTERS = 6;
   localparam int THREADS = 32;
   localparam int LINES = 1024;
   localparam int WATCHDOG_EDGES = 120000;
   localparam int MAX_ERRORS = 25;
+  localparam real RING_PERIOD_NS = 10.0;
 
   // thread states
   localparam int FREE = 0;
@@ -175,7 +179,7 @@ module litija_isc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  always #5 ring_clk = ~ring_clk;
+  always #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
 
   always @(negedge clk) begin
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -201,6 +205,12 @@ module litija_isc_tb;
   bit core_armed = 0;
   bit port_open [CLUSTERS];
 
+  // requests offered through a core reset
+  string ready_in_reset;
+  bit reset_offer = 0;
+  int reset_thread [CLUSTERS];
+  int reset_line [CLUSTERS];
+
   int thread_state [CLUSTERS][THREADS];
   int thread_line [CLUSTERS][THREADS];
   int unsigned thread_request_edge [CLUSTERS][THREADS];
@@ -210,6 +220,7 @@ module litija_isc_tb;
   int last_latency [CLUSTERS][THREADS];
   int last_fill_latency [CLUSTERS][THREADS];
   int unsigned last_fill_edge [CLUSTERS][THREADS];
+  logic [255:0] last_fill_data [CLUSTERS][THREADS];
 
   // request order of each port, as ring buffers
   int order_thread [CLUSTERS][64];
@@ -445,6 +456,7 @@ module litija_isc_tb;
         if (c == wait_cluster && last_fill_latency[c][t] > longest_wait)
           longest_wait = last_fill_latency[c][t];
         last_fill_edge[c][t] = edge_count;
+        last_fill_data[c][t] = s_rsp_line[c];
         thread_state[c][t] = FREE;
         outstanding[c][thread_line[c][t]]--;
         fill_seq[c][t]++;
@@ -589,18 +601,27 @@ module litija_isc_tb;
     if (!rst_n) begin
       reset_edges++;
       release_edges = 0;
+      ready_in_reset = "";
       for (int c = 0; c < cluster_count; c++) begin
-        // The interface drops the cluster ports from the fourth edge of a core reset.
-        if (reset_edges >= 5 && (s_req_ready[c] !== 1'b0 || s_rsp_valid[c] !== 1'b0 || s_wake_valid[c] !== 1'b0))
-          fail($sformatf("cluster%0d req_ready %b rsp_valid %b wake_valid %b during core reset", c + 1,
-                         s_req_ready[c], s_rsp_valid[c], s_wake_valid[c]));
+        // The interface drops the cluster ports from the fourth edge of a core reset. The internal reset acts
+        // at that edge, so no request may transfer there.
+        if (reset_edges >= 4 && s_req_ready[c] !== 1'b0)
+          ready_in_reset = {ready_in_reset, $sformatf(" cluster%0d", c + 1)};
+        if (reset_edges >= 5 && (s_rsp_valid[c] !== 1'b0 || s_wake_valid[c] !== 1'b0))
+          fail($sformatf("cluster%0d rsp_valid %b wake_valid %b during core reset", c + 1, s_rsp_valid[c],
+                         s_wake_valid[c]));
         clear_cluster(c);
         next_req_valid[c] = 1'b0;
         next_req_line[c] = 10'd0;
         next_req_thread[c] = 5'd0;
         next_rsp_ready[c] = 1'b0;
         next_wake_ready[c] = 1'b0;
+        if (reset_offer)
+          offer_in_reset(c);
       end
+      if (ready_in_reset != "")
+        fail($sformatf("req_ready not 0 at edge %0d of a core reset, with the fetch units in reset, on%s", reset_edges,
+                       ready_in_reset));
     end else begin
       if (reset_edges >= 4)
         core_armed = 1;
@@ -625,6 +646,17 @@ module litija_isc_tb;
       wake_ready[c] <= next_wake_ready[c];
     end
   end
+
+  // a request offered in every cycle of a core reset; one that transfers before the reset acts is lost with it,
+  // and the next thread offers at once. The last one offered is held until it transfers after the reset.
+  function automatic void offer_in_reset(input int c);
+    if (req_valid[c] === 1'b1 && s_req_ready[c] === 1'b1)
+      reset_thread[c] = (reset_thread[c] + 1) % THREADS;
+    thread_state[c][reset_thread[c]] = OFFERED;
+    next_req_valid[c] = 1'b1;
+    next_req_line[c] = 10'(reset_line[c]);
+    next_req_thread[c] = 5'(reset_thread[c]);
+  endfunction
 
   function automatic void step_cluster(input int c);
     bit req_x;
@@ -1425,6 +1457,7 @@ module litija_isc_tb;
         last_latency[c][t] = 0;
         last_fill_latency[c][t] = 0;
         last_fill_edge[c][t] = 0;
+        last_fill_data[c][t] = '0;
         thread_request_edge[c][t] = 0;
         thread_line[c][t] = 0;
       end
@@ -1438,6 +1471,8 @@ module litija_isc_tb;
       order_shared[c] = 0;
       directed_head[c] = 0;
       directed_count[c] = 0;
+      reset_thread[c] = 0;
+      reset_line[c] = 0;
       pool_size[c] = 0;
       sequence_index[c] = 0;
       sequence_wrap[c] = 0;
@@ -1666,6 +1701,146 @@ module litija_isc_tb;
     cycles(8);
     access(3, 0, lock_line, 0, 1, hit, "LOCK cut by a core reset was run again");
     drain("after short reset");
+  endtask
+
+  // Every cluster offers a request in each cycle of a core reset. The internal reset acts at the fourth edge
+  // after rst_n falls, so the request offered there must wait and transfer once the port opens again.
+  task automatic run_reset_edge();
+    real fall [3];
+    int unsigned release_edge;
+    int thread;
+    fall = '{0.1, 0.5, 0.9};
+    for (int length = 4; length <= 8; length++)
+      for (int phase = 0; phase < 3; phase++) begin
+        drain("before a core reset with requests offered");
+        for (int c = 0; c < cluster_count; c++) begin
+          reset_thread[c] = 3 * length + phase;
+          reset_line[c] = make_line(length, 8 * phase + c);
+        end
+        reset_offer = 1;
+        @(posedge clk);
+        #(period_ns * fall[phase]);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns * fall[phase]);
+        rst_n = 1'b1;
+        release_edge = edge_count;
+        wait_ports_open("requests offered through a core reset");
+        reset_offer = 0;
+        for (int c = 0; c < cluster_count; c++) begin
+          thread = reset_thread[c];
+          wait_thread_free(c, thread);
+          if (thread_request_edge[c][thread] <= release_edge)
+            fail($sformatf("cluster%0d request held through a core reset of %0d cycles was not taken after it",
+                           c + 1, length));
+        end
+        $display("core reset of %0d cycles, rst_n falling %.1f of a cycle after an edge: held requests taken %0d edges after rst_n rose",
+                 length, fall[phase], thread_request_edge[0][reset_thread[0]] - release_edge);
+      end
+    drain("core resets with requests offered");
+  endtask
+
+  // rst_n falls the given number of clk cycles after the ring node takes the last byte of a frame, which starts
+  // now, and stays low for the given number of cycles
+  task automatic cut_after_frame(input int length, input int offset, input int hold);
+    realtime last_byte;
+    do
+      @(posedge ring_clk);
+    while (ring_in_frame !== 1'b1);
+    last_byte = $realtime + (length - 1) * RING_PERIOD_NS;
+    #(last_byte + offset * period_ns - $realtime);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(hold);
+    rst_n = 1'b1;
+  endtask
+
+  // A core reset that cuts a WRITE before its acknowledge reaches the ring. The store keeps its contents over the
+  // reset, so dropped must be set exactly when the line still holds its old data. A COUNT cut the same way must
+  // report dropped exactly when it did not copy the counter.
+  task automatic run_reset_write();
+    logic [7:0] flags;
+    logic [31:0] counter;
+    logic [31:0] previous;
+    logic [255:0] old_data;
+    logic [255:0] new_data;
+    logic [255:0] got;
+    int line;
+    int status;
+    int c;
+    int misses;
+    int expected;
+    string dropped_at;
+    bit written;
+    bit hit;
+    line = make_line(14, 33);
+    old_data = random_line_data();
+    ring_write(line, old_data, "line before WRITEs cut by a core reset");
+    dropped_at = "";
+    for (int offset = -6; offset <= 40; offset++) begin
+      new_data = random_line_data();
+      begin_write(line, new_data);
+      ring_claim();
+      fork
+        ring_command(OP_WRITE, 0, line, new_data, 0, status, "WRITE cut by a core reset");
+        cut_after_frame(35, offset, 4 + (offset + 6) % 5);
+      join
+      wait_ports_open("WRITE cut by a core reset");
+      ring_wait_idle(flags, counter, "WRITE cut by a core reset");
+      ring_claimed = 0;
+
+      // a miss reads the store, since the reset cleared the caches
+      c = (offset + 6) % CLUSTERS;
+      access(c, 0, line, 0, 1, hit, "line of a WRITE cut by a core reset");
+      got = last_fill_data[c][0];
+      written = got === new_data;
+      if (!written && got !== old_data)
+        fail($sformatf("WRITE cut by a core reset %0d cycles after its last byte: line holds neither the old nor the new data",
+                       offset));
+      else if (flags[DROPPED] == written)
+        fail($sformatf("WRITE cut by a core reset %0d cycles after its last byte: dropped %0d, but the line holds the %s data",
+                       offset, flags[DROPPED], written ? "new" : "old"));
+      if (flags[DROPPED])
+        dropped_at = {dropped_at, $sformatf(" %0d", offset)};
+      write_pending[line] = 0;
+      value_table[line] = got;
+      for (int k = 0; k < cluster_count; k++)
+        old_ok[k][line] = 0;
+      old_data = got;
+    end
+    $display("WRITE cut by a core reset 6 cycles before to 40 after its last byte: dropped at offsets%s", dropped_at);
+
+    dropped_at = "";
+    for (int offset = -6; offset <= 40; offset++) begin
+      c = (offset + 6) % CLUSTERS;
+      ring_read(flags, previous, "reply register before a COUNT cut by a core reset");
+      misses = 1;
+      while (32'(miss_replies[c] + misses) == previous)
+        misses++;
+      for (int k = 0; k < misses; k++)
+        access(c, 1, make_line(k, 60 + c), 0, 1, hit, "misses before a COUNT cut by a core reset");
+      expected = miss_replies[c];
+      ring_claim();
+      fork
+        ring_command(OP_COUNT, c, 0, '0, 0, status, "COUNT cut by a core reset");
+        cut_after_frame(2, offset, 4 + (offset + 6) % 5);
+      join
+      wait_ports_open("COUNT cut by a core reset");
+      ring_wait_idle(flags, counter, "COUNT cut by a core reset");
+      ring_claimed = 0;
+
+      // a COUNT that ran after the reset finds the counter cleared
+      if (flags[DROPPED] && counter != previous)
+        fail($sformatf("COUNT cut by a core reset %0d cycles after its last byte: dropped, but it copied counter %0d",
+                       offset, counter));
+      if (!flags[DROPPED] && counter != 32'(expected) && counter != 32'd0)
+        fail($sformatf("COUNT cut by a core reset %0d cycles after its last byte: counter %0d, expected %0d or 0",
+                       offset, counter, expected));
+      if (flags[DROPPED])
+        dropped_at = {dropped_at, $sformatf(" %0d", offset)};
+    end
+    $display("COUNT cut by a core reset 6 cycles before to 40 after its last byte: dropped at offsets%s", dropped_at);
+    drain("commands cut by a core reset");
   endtask
 
   task automatic run_ring_reset();
@@ -2290,6 +2465,91 @@ module litija_isc_tb;
     ring_lock(OP_UNLOCK, c, target, flags, "UNLOCK");
   endtask
 
+  // A LOCK that takes the last free miss entry counts against req_ready like a lookup, so a request behind it
+  // waits for an entry. Five held fills take the fill places, and the fill register keeps its entry, so
+  // MISS_ENTRIES + 4 misses fill the table. In the full case the LOCK arrives at a full table and takes the entry
+  // that the first fill frees once wake_ready rises.
+  task automatic lock_last_entry(input int c, input bit full);
+    logic [7:0] flags;
+    int fill_before [THREADS];
+    int misses;
+    int tag;
+    int target;
+    int late_thread;
+    int late_line;
+    int late_fill;
+    int waited;
+    int unsigned wake_edge;
+    bit hit;
+    misses = full ? MISS_ENTRIES + 4 : MISS_ENTRIES + 3;
+    tag = full ? 15 : 14;
+    target = make_line(tag, 8 * c + 4);
+    late_thread = misses;
+    late_line = make_line(tag, 8 * c + 5);
+    ring_invalidate(c, "before a LOCK of the last miss entry");
+    wake_mode[c] = LOW;
+    for (int t = 0; t < misses; t++) begin
+      fill_before[t] = fill_seq[c][t];
+      direct(c, t, make_line(t / 4, 8 * c + t % 4));
+    end
+    waited = 0;
+    while ((directed_count[c] != 0 || order_count[c] != 0 || req_valid[c] === 1'b1) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    $display("cluster%0d %0d misses behind held fills taken in %0d cycles, req_ready %b", c + 1, misses, waited,
+             s_req_ready[c]);
+    if (full && s_req_ready[c] !== 1'b0)
+      fail($sformatf("cluster%0d req_ready %b with %0d misses behind held fills, which fill the miss table", c + 1,
+                     s_req_ready[c], misses));
+    cycles(120);
+    fork
+      ring_lock(OP_LOCK, c, target, flags, "LOCK of the last miss entry");
+      begin
+        // with a free entry the request must be offered before the LOCK decides, which is soon after req_ready falls
+        waited = 0;
+        while (s_req_ready[c] === 1'b1 && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        if (full)
+          cycles(60);
+        late_fill = fill_seq[c][late_thread];
+        direct(c, late_thread, late_line);
+        for (int k = 0; k < 60; k++) begin
+          cycles(1);
+          if (thread_state[c][late_thread] != OFFERED) begin
+            fail($sformatf("cluster%0d request taken with the miss table full (LOCK of the last entry, wake_ready low)",
+                           c + 1));
+            break;
+          end
+        end
+        wake_edge = edge_count;
+        wake_mode[c] = HIGH;
+      end
+    join
+    if (flags[REFUSED])
+      fail($sformatf("cluster%0d LOCK of the last miss entry refused", c + 1));
+    wait_fill(c, late_thread, late_fill, "request behind a LOCK of the last miss entry");
+    if (last_hit[c][late_thread])
+      fail($sformatf("cluster%0d line 0x%03h behind a LOCK of the last miss entry hit", c + 1, late_line));
+    $display("cluster%0d request behind a LOCK of the last miss entry taken %0d edges after wake_ready rose", c + 1,
+             int'(thread_request_edge[c][late_thread]) - int'(wake_edge));
+    for (int t = 0; t < misses; t++)
+      wait_fill(c, t, fill_before[t], "fills held during a LOCK of the last miss entry");
+    cycles(8);
+    access(c, 20, target, 1, 1, hit, "line locked in the last miss entry");
+    ring_lock(OP_UNLOCK, c, target, flags, "UNLOCK");
+  endtask
+
+  task automatic run_lock_last_entry();
+    for (int c = 0; c < cluster_count; c++) begin
+      lock_last_entry(c, 0);
+      lock_last_entry(c, 1);
+    end
+    drain("LOCK of the last miss entry");
+  endtask
+
   task automatic run_ring();
     logic [7:0] flags;
     logic [31:0] counter;
@@ -2736,7 +2996,7 @@ module litija_isc_tb;
             set_random(c, 0, 27, 100);
           end
         cycles(60);
-        victim_miss(victim, 31, make_line(victim_tag, bank + 4 * 13), 2000, "station priority");
+        victim_miss(victim, 31, make_line(victim_tag, bank + 4 * 13), 200, "station priority");
         victim_tag = (victim_tag + 1) % 16;
         drain("station priority");
       end
@@ -2750,7 +3010,7 @@ module litija_isc_tb;
             set_random(c, 0, 27, 100);
           end
           cycles(60);
-          victim_miss((flood + bank) % CLUSTERS, 31, make_line(victim_tag, bank + 4 * 14), 2000, "bank priority");
+          victim_miss((flood + bank) % CLUSTERS, 31, make_line(victim_tag, bank + 4 * 14), 200, "bank priority");
           victim_tag = (victim_tag + 1) % 16;
           drain("bank priority");
         end
@@ -2941,9 +3201,12 @@ module litija_isc_tb;
         "latency": run_latency();
         "workload": run_workload();
         "core_reset": run_core_reset();
+        "reset_edge": run_reset_edge();
+        "reset_write": run_reset_write();
         "ring_reset": run_ring_reset();
         "backpressure": run_backpressure();
         "locks": run_locks();
+        "lock_last_entry": run_lock_last_entry();
         "replacement": run_replacement();
         "ring": run_ring();
         "banks": run_banks();

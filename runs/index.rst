@@ -539,3 +539,13 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - not run
      - 2.67 to 4.00 lines a cycle
      - m1_miss_table_size.rst
+   * - V5
+     - cf8a40a (the RTL mends; clean clone), tree stage of 7c81632, 11 threads
+     - global route with repairs; detailed routing started
+     - -5.9 (global route)
+     - -25
+     - -1.5 (1,036 hold buffers)
+     - none
+     - not run yet
+     - 98,423 synthesised cells
+     - v5_release_build.rst

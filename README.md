@@ -18,7 +18,7 @@ The design is **not signed off**.
 **Release 1.1** is commit f257ad0, tagged `v1.1`, built as pass V3 (`make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone with an empty build folder; runs/v3_release.rst, runs/signoff.csv).
 It ended SIGNOFF OPEN with 25 checks passed and slack, clocks and electrical open under their pending rows, and the steps of `make signoff` ended 7 passed and 2 failed (bus plan, clock budgets).
 **Release 1.0** is commit 8fa99f1, tagged `v1.0`, built as pass V1 (runs/v1_release.rst).
-Both were built from RTL that has the three faults mended below, so neither describes the design on main.
+Both were built from RTL before the three mends below, so neither describes the design on main.
 
 **On main since release 1.1:**
 - The RTL mends three faults (cf8a40a): `req_ready` is now 0 as sampled at the fourth `clk` edge of a core reset, so no request transfers into a unit in reset; a LOCK that takes the last free miss entry counts against `req_ready` in its decision cycle, so no later miss finds the table full and its thread is always woken; and a command that had run before a core reset (a WRITE that wrote the store, or an UNLOCK, INVALIDATE or COUNT that finished) is no longer reported *dropped*. The bench runs `test=reset_edge`, `test=lock_last_entry` and `test=reset_write` each fail on c0b76cc with their own message and pass on cf8a40a (f69cf90).
@@ -31,8 +31,8 @@ Both were built from RTL that has the three faults mended below, so neither desc
 
 **Scripts outside the build.**
 The post-route ECO stages stay in flow/ and are not part of `make signoff` or CI (`ECO_STAGE` defaults to 0).
-`ECO_STAGE=1` (flow/eco.tcl, flow/eco_route.tcl, flow/eco_clock.tcl) last ran as E5 at 58bd433 on R2's routed database and gave no routed result (runs/e2_e3_post_route_eco.rst).
-`ECO_STAGE=swap` (flow/eco_swap.tcl) last ran as E6 at 8d9a5a1 on V4's routed database, and broke hold (runs/v4_pass.rst).
+`ECO_STAGE=1` (flow/eco.tcl, flow/eco_route.tcl, flow/eco_clock.tcl) last ran as E5 at 58bd433 (scripts unchanged since 38fe36d) on R2's routed database and gave no routed result (runs/e2_e3_post_route_eco.rst).
+`ECO_STAGE=swap` (flow/eco_swap.tcl) last ran as E6 at e7c9fc3 on V4's routed database, and broke hold (runs/v4_pass.rst).
 
 Closed:
 - specification, interface, design review, bus plan, integration notes and the generated pin order in doc/;

@@ -31,7 +31,7 @@ Both were built from RTL before the three mends below, so neither describes the 
 
 **Scripts outside the build.**
 The post-route ECO stages stay in flow/ and are not part of `make signoff` or CI (`ECO_STAGE` defaults to 0).
-`ECO_STAGE=1` (flow/eco.tcl, flow/eco_route.tcl, flow/eco_clock.tcl) last ran as E5 at 58bd433 (scripts unchanged since 38fe36d) on R2's routed database and gave no routed result (runs/e2_e3_post_route_eco.rst).
+`ECO_STAGE=1` (flow/eco.tcl, flow/eco_route.tcl, flow/eco_clock.tcl) last ran as E5 at 58bd433 on R2's routed database and gave no routed result; 38fe36d changed only its route's default of pins to rip up first, and has not been run (runs/e2_e3_post_route_eco.rst).
 `ECO_STAGE=swap` (flow/eco_swap.tcl) last ran as E6 at e7c9fc3 on V4's routed database, and broke hold (runs/v4_pass.rst).
 
 Closed:

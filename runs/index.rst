@@ -541,7 +541,7 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - m1_miss_table_size.rst
    * - V5
      - cf8a40a (the RTL mends; clean clone), tree stage of 7c81632, 11 threads
-     - global route with repairs; detailed routing started
+     - global route with repairs; detailed routing not finished (second pass 30% through at 22:53)
      - -5.9 (global route)
      - -25
      - -1.5 (1,036 hold buffers)

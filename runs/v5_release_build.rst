@@ -29,5 +29,7 @@ The clone was pulled to 7c81632 and ``make signoff`` continued from the placemen
      - none
      - none
 
-The global route stage took 84 minutes (5,057 s), and detailed routing started at 20:54.
-Detailed routing, the final stage and sign-off are not in this record yet.
+The global route stage took 84 minutes (5,057 s), and detailed routing started at 20:54 at 11 threads.
+Its first pass ended with 54,181 violations after about 80 minutes, and at 22:53 its second pass was 30% through after 32 minutes, at 41 GB.
+At that rate detailed routing alone would end after the working session that started the build, so V5 has no routed database, final stage or sign-off yet.
+Its global-route database and stamps are kept in the build folder, so ``make signoff`` in a clone of main with that folder restarts at detailed routing.

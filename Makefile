@@ -20,9 +20,15 @@ CHAIN_LIST ?= $(BUILD_DIR)/scan_chains.txt
 synth: $(SYNTH_VERILOG)
 
 # Synthesis reruns when the content of its inputs changes, not their dates.
+# Of design.json only the entries that synthesis reads count, so that a change
+# of the bench's files or arguments does not start the layout again.
+SYNTH_JSON_KEYS := top files inc clocks
 $(BUILD_DIR)/1_synth.stamp: FORCE
 	@mkdir -p $(BUILD_DIR)
-	@cat $(RTL_FILES) design.json flow/synth_read.tcl flow/synth.tcl flow/config.mk | sha1sum | cut -d' ' -f1 > $@.new
+	@{ cat $(RTL_FILES) flow/synth_read.tcl flow/synth.tcl flow/config.mk; \
+	   python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	     json.dump({k: d[k] for k in sys.argv[1:]}, sys.stdout, sort_keys=True)' $(SYNTH_JSON_KEYS); } \
+	  | sha1sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 
 # Synthesis runs on one thread, because the netlist of the threaded abc and opt

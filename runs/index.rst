@@ -429,6 +429,16 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - not reached
      - 98,950 cells in every run; 587f03c: one netlist for each path length; after: one netlist in six of six
      - y1_k1_k2_repeatable_synthesis_and_repairs.rst
+   * - Y3
+     - cf8a40a with the scripts of 7c81632 (synthesis only)
+     - synthesis, five runs of byte-identical inputs on one machine
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - 98,423 cells in every run; three different netlists (two on 24 December, one in the four runs of 25 December)
+     - y3_synthesis_repeat.rst
    * - K1
      - 8fa99f1 with the tie cells of c5d6283 and margins at global route (not on main), from V1's stitched database
      - global route; stopped in ``repair_design`` at global route after 40 minutes

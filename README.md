@@ -40,10 +40,11 @@ Closed:
 - every bench run passes on the RTL of cf8a40a with the latency, bandwidth and fill-rate goals met; coverage is 100% of lines and branches; mutants catch 26 of 30 over all modules and 18 of 20 in control logic (`signoff run --only lock,design,bench,coverage,mutants` on f69cf90);
 - the fixed outline of the locked limits (die 536.49 by 181.71 um, 97,486 um2), held by the floorplan check;
 - the cell count: the specification corrects the requirements' estimate of about 49,000 to about 99,000 synthesised and 125,000 placed cells from the measured breakdown (section Size, run S2), and sign-off's size check passes;
-- synthesis repeats exactly from identical inputs in any build folder (runs Y1 and Y2), and the placement stages repeat at a fixed thread count (V4 equals W1 and W2 stage for stage).
+- the placement stages repeat at a fixed thread count from one netlist (V4 equals W1 and W2 stage for stage).
 
 Open (the sign-off items each with its figure in signoff/pending, and runs/closure_attempts.rst lists the attempts on each):
 - the latest sign-off figures are V4's, before the RTL mends: setup -50.4 ps at SS (233 endpoints, TNS -2.80 ns; worst `u_coalescer.wr_done_reg` to `u_coalescer.ready[1][3]_reg`), outputs -32.2 ps (7), hold -10.9 ps at FF (7), 4 clock pins over the 60 ps slew at TT (worst 72.6 ps), the clock tree over both budgets (spread 109.4 ps against 94.3 ps, latest register 574.2 ps against 565.8 ps), and the bus plan's bank read share at 30.0% against at most 30%; the failing register paths are launched later than they are captured (runs/v3_release.rst), and the `wake_ready` clock gate enable is second at -42.9 ps;
+- synthesis does not always repeat: five runs of byte-identical inputs on one machine gave three netlists of the same 98,423 cells, which differ only in which of several equal nets a buffer reads (run Y3, runs/y3_synthesis_repeat.rst), so a rebuild from an empty folder may not repeat a pass's placement; runs Y1 and Y2 had found one netlist in every repeat, and the cause of Y3's differences was not found;
 - doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; later views were made and read back, but the notes were not rewritten from them;
 - six mutants of the draw on cf8a40a survive. For five of them no stimulus within the interface's rules was found that changes an output, so no test was added; this is reasoning, with a port comparison on 9ff1cda's draw, not a proof:
   - `station_higher_next` (coalescer, bit 0 of `d + CLUSTERS - station_turn_next` stuck at 0 for cluster 2) decides only whether cluster 2 outranks cluster 4, whose rank always differs by two, so the compare is the same for all eight turn values;

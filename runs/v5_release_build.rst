@@ -30,6 +30,43 @@ The clone was pulled to 7c81632 and ``make signoff`` continued from the placemen
      - none
 
 The global route stage took 84 minutes (5,057 s), and detailed routing started at 20:54 at 11 threads.
-Its first pass ended with 54,181 violations after about 80 minutes, and at 22:53 its second pass was 30% through after 32 minutes, at 41 GB.
-At that rate detailed routing alone would end after the working session that started the build, so V5 has no routed database, final stage or sign-off yet.
-Its global-route database and stamps are kept in the build folder, so ``make signoff`` in a clone of main with that folder restarts at detailed routing.
+Its first pass ended with 54,181 violations after about 80 minutes, and at 23:22 its second pass was 60% through (31,717 violations) at 42 GB, when the working session that started the build ended and the run died with it.
+
+Detailed routing again, from the same global route
+--------------------------------------------------
+
+On 25 December the clone was first pulled to main (dd48ca1), whose flow equals 7c81632's but whose design.json lists the bench's new tests.
+The synthesis stamp of that time counted the whole of design.json, so synthesis ran again (333 s, 98,423 cells), and its netlist differed from V5's in the nets that some buffers read (run Y3, y3_synthesis_repeat.rst).
+Every later stage would then have run again, so V5's netlist, statistics and stamp were put back from copies taken before, with their dates, and the clone was reset to 7c81632.
+``make signoff THREADS=11 SIGNOFF_RECORD=--record`` then started at detailed routing at 00:17, from V5's global-route database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations at its end
+     - time
+     - peak memory
+   * - pin access and track assignment
+     -
+     - about 11 minutes
+     - 4 GB
+   * - first
+     - 54,181 (the same as on 24 December)
+     - 80 minutes
+     - 40.7 GB
+   * - second
+     - 11,662
+     - 114 minutes
+     - 43.1 GB
+   * - third
+     - 9,899
+     - 73 minutes
+     - 43.1 GB
+   * - fourth
+     - 567
+     - 43 minutes
+     - 43.1 GB
+
+V4's detailed routing took 2 h 52 min in all; V5's first four passes took 5 h 24 min.
+The passes follow B4's and D1's pattern (a large fall at the fourth pass), but each took about one and a half times D1's time at the same thread count.

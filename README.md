@@ -27,7 +27,7 @@ Both were built from RTL before the three mends below, so neither describes the 
 - The tree stage brings any cell that lies past the core's edge inside it before legalising (7c81632), because the builder put one buffer above the top row on cf8a40a's placement and the stage stopped on DPL-0036.
 - The leaf balance (4f603f7) brings each ungated leaf of `clk` to the branch target with tree buffers in front of the early ones (runs W1, W2 and V4 in runs/w1_w2_leaf_balance.rst and runs/v4_pass.rst).
 - Pass V4, `make signoff` on a clean clone of 4f603f7 before the RTL mends, routed clean and read setup -50.4 ps over 233 endpoints, outputs -32.2 ps (7), FF hold -10.9 ps (7) with TT and SS met, 4 clock pins over the slew limit and no signal pin over it; its verdict was SIGNOFF FAIL on a stale pending row, so it is not a release (runs/v4_pass.rst).
-- Pass V5 is the build of the mended RTL: `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of cf8a40a with an empty build folder, whose tree stage stopped on DPL-0036, continued in the same clone at 7c81632 from its placement, whose inputs are unchanged. After its repairs at global route it reads setup -5.9 ps (TNS -24.7 ps), FF hold -1.5 ps and 1,036 hold buffers, with no overflow (runs/v5_release_build.rst). Its detailed routing was still in its second pass when this was written, so no routed or sign-off figure of the mended RTL exists yet, and the pending rows carry V4's.
+- Pass V5 is the build of the mended RTL: `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of cf8a40a with an empty build folder, whose tree stage stopped on DPL-0036, continued in the same clone at 7c81632 from its placement, whose inputs are unchanged. After its repairs at global route it reads setup -5.9 ps (TNS -24.7 ps), FF hold -1.5 ps and 1,036 hold buffers, with no overflow (runs/v5_release_build.rst). Its detailed routing died with the working session on 24 December and was run again on 25 December from the same global route, after Y3 below showed that synthesis of the same inputs gave another netlist: its first four passes ended with 54,181, 11,662, 9,899 and 567 violations after 5 h 24 min. Until its sign-off run has ended, no sign-off figure of the mended RTL exists, and the pending rows carry V4's.
 
 **Scripts outside the build.**
 The post-route ECO stages stay in flow/ and are not part of `make signoff` or CI (`ECO_STAGE` defaults to 0).

@@ -70,3 +70,26 @@ Every later stage would then have run again, so V5's netlist, statistics and sta
 
 V4's detailed routing took 2 h 52 min in all; V5's first four passes took 5 h 24 min.
 The passes follow B4's and D1's pattern (a large fall at the fourth pass), but each took about one and a half times D1's time at the same thread count.
+
+Detailed routing ended clean at 05:48 after the fourth pass and eleven short passes over stubborn tiles (20,219 s, 5 h 37 min, peak 43.1 GB), with no antenna violation.
+Fill, the final stage and the GDS took about 7 minutes, and the final report read::
+
+    timing: final slow setup WNS -41.0 ps TNS -3789.2 ps, hold WNS 4.4 ps TNS 0.0 ps
+    timing: final fast setup WNS 203.8 ps TNS 0.0 ps, hold WNS -7.7 ps TNS -53.5 ps
+
+So routing lost 35 ps of setup against the global route's -5.9 ps, where V4 had gained 15 ps (-65.6 to -50.4 ps).
+The worst paths run from ``u_fetch1.compare_line[0]_reg`` to the ``fill_shown`` flops of fetch unit 1 (-41.0 to -38.5 ps) and from ``u_coalescer.read_valid[1]_reg`` to the crossbar's line registers (-39.3 ps); they were not analysed further.
+
+Moving the clone to main
+------------------------
+
+After the final stage the clone was moved to main, so that sign-off reads the bench with the three new tests and the pending rows below.
+main's synthesis stamp leaves the bench's entries of design.json out (b906a54), so its value differs from the stored one for the same synthesis inputs; the stamp was written again under main's rule, the netlist's date put after it, and every later stamp was recomputed and compared with a copy taken before: all equal, so nothing was built again.
+A first attempt wrote the stamp with a relative path that make did not match, and the own steps then started synthesis; it was stopped within a minute, before it wrote anything, and the netlist's checksum is V5's (01ef259d).
+
+Routed layout
+-------------
+
+.. image:: ../doc/images/v5_routed.png
+
+The picture is V5's final database, drawn by flow/layout_image.py as V3's and V4's.

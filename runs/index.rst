@@ -550,12 +550,12 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 2.67 to 4.00 lines a cycle
      - m1_miss_table_size.rst
    * - V5
-     - cf8a40a (the RTL mends; clean clone), tree stage of 7c81632, 11 threads
-     - global route with repairs; detailed routing not finished (second pass 30% through at 22:53)
-     - -5.9 (global route)
-     - -25
-     - -1.5 (1,036 hold buffers)
+     - cf8a40a (the RTL mends; clean clone), tree stage of 7c81632, 11 threads; sign-off and own steps at 079c4ac (release 1.2)
+     - sign-off (recorded run under way at this commit)
+     - -41.0 (sign-off and final report; -5.9 at global route)
+     - -3,757
+     - -7.7 (1,036 hold buffers)
      - none
-     - not run yet
-     - 98,423 synthesised cells
+     - 0 after detailed routing (5 h 37 min)
+     - 98,423 synthesised cells; 120,002 placed cells
      - v5_release_build.rst

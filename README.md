@@ -6,28 +6,28 @@ Misses from all clusters are merged by line, queued by bank, read once and broad
 A byte ring on its own 100 MHz clock loads the store, locks lines and reads miss counters.
 The block is flat ASAP7 at 1.06 GHz (943 ps) with 22 SRAM macros.
 
-![routed layout of pass V3](doc/images/v3_routed.png)
+![routed layout of pass V5](doc/images/v5_routed.png)
 
-The picture is the routed final database of pass V3, the build of release 1.1 (drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
+The picture is the routed final database of pass V5, the build of the mended RTL (drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
 Long M6 buses run across the middle band and over the macros, and M7 carries mostly short north-south wires in the middle band between the inner banks.
 
 ## Status
 
 The design is **not signed off**.
 
-**Release 1.1** is commit f257ad0, tagged `v1.1`, built as pass V3 (`make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone with an empty build folder; runs/v3_release.rst, runs/signoff.csv).
-It ended SIGNOFF OPEN with 25 checks passed and slack, clocks and electrical open under their pending rows, and the steps of `make signoff` ended 7 passed and 2 failed (bus plan, clock budgets).
-**Release 1.0** is commit 8fa99f1, tagged `v1.0`, built as pass V1 (runs/v1_release.rst).
-Both were built from RTL before the three mends below, so neither describes the design on main.
+**Pass V5**, the build of the mended RTL, is the candidate for release 1.2 at commit 079c4ac (runs/v5_release_build.rst).
+V5 is `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of cf8a40a with an empty build folder, continued in the same clone at 7c81632 from its placement after the tree stage stopped on DPL-0036, and its detailed routing run again from the same global route on 25 December; `signoff run --record` and the own steps ran on that build with the clone at 079c4ac, whose flow, RTL and synthesis inputs equal 7c81632's (the checks on the stamps are in the record).
+When this was written its recorded `signoff run` was still running: slack, clocks and electrical had ended open under their pending rows and every other check that had ended had passed; no verdict yet, so no tag.
+Releases 1.1 (f257ad0, `v1.1`, pass V3) and 1.0 (8fa99f1, `v1.0`, pass V1) were built from RTL before the three mends below.
 
 **On main since release 1.1:**
 - The RTL mends three faults (cf8a40a): `req_ready` is now 0 as sampled at the fourth `clk` edge of a core reset, so no request transfers into a unit in reset; a LOCK that takes the last free miss entry counts against `req_ready` in its decision cycle, so no later miss finds the table full and its thread is always woken; and a command that had run before a core reset (a WRITE that wrote the store, or an UNLOCK, INVALIDATE or COUNT that finished) is no longer reported *dropped*. The bench runs `test=reset_edge`, `test=lock_last_entry` and `test=reset_write` each fail on c0b76cc with their own message and pass on cf8a40a (f69cf90).
 - The fairness run holds every victim miss to 200 cycles again, and its longest wait is 52 cycles.
-- The slack and clocks pending rows are keyed by the items that fail, so a miss in any other item fails sign-off.
+- The slack, clocks and electrical pending rows are keyed by the items that fail, so a miss in any other item fails sign-off.
 - The tree stage brings any cell that lies past the core's edge inside it before legalising (7c81632), because the builder put one buffer above the top row on cf8a40a's placement and the stage stopped on DPL-0036.
 - The leaf balance (4f603f7) brings each ungated leaf of `clk` to the branch target with tree buffers in front of the early ones (runs W1, W2 and V4 in runs/w1_w2_leaf_balance.rst and runs/v4_pass.rst).
-- Pass V4, `make signoff` on a clean clone of 4f603f7 before the RTL mends, routed clean and read setup -50.4 ps over 233 endpoints, outputs -32.2 ps (7), FF hold -10.9 ps (7) with TT and SS met, 4 clock pins over the slew limit and no signal pin over it; its verdict was SIGNOFF FAIL on a stale pending row, so it is not a release (runs/v4_pass.rst).
-- Pass V5 is the build of the mended RTL: `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of cf8a40a with an empty build folder, whose tree stage stopped on DPL-0036, continued in the same clone at 7c81632 from its placement, whose inputs are unchanged. After its repairs at global route it reads setup -5.9 ps (TNS -24.7 ps), FF hold -1.5 ps and 1,036 hold buffers, with no overflow (runs/v5_release_build.rst). Its detailed routing died with the working session on 24 December and was run again on 25 December from the same global route, after Y3 below showed that synthesis of the same inputs gave another netlist: its first four passes ended with 54,181, 11,662, 9,899 and 567 violations after 5 h 24 min. Until its sign-off run has ended, no sign-off figure of the mended RTL exists, and the pending rows carry V4's.
+- The synthesis stamp counts only the entries of design.json that synthesis reads (b906a54), so a change of the bench's tests does not start the layout again.
+- Pass V4 (4f603f7, before the RTL mends) routed clean and read setup -50.4 ps; its verdict was SIGNOFF FAIL on a stale pending row, so it is not a release (runs/v4_pass.rst).
 
 **Scripts outside the build.**
 The post-route ECO stages stay in flow/ and are not part of `make signoff` or CI (`ECO_STAGE` defaults to 0).
@@ -43,7 +43,8 @@ Closed:
 - the placement stages repeat at a fixed thread count from one netlist (V4 equals W1 and W2 stage for stage).
 
 Open (the sign-off items each with its figure in signoff/pending, and runs/closure_attempts.rst lists the attempts on each):
-- the latest sign-off figures are V4's, before the RTL mends: setup -50.4 ps at SS (233 endpoints, TNS -2.80 ns; worst `u_coalescer.wr_done_reg` to `u_coalescer.ready[1][3]_reg`), outputs -32.2 ps (7), hold -10.9 ps at FF (7), 4 clock pins over the 60 ps slew at TT (worst 72.6 ps), the clock tree over both budgets (spread 109.4 ps against 94.3 ps, latest register 574.2 ps against 565.8 ps), and the bus plan's bank read share at 30.0% against at most 30%; the failing register paths are launched later than they are captured (runs/v3_release.rst), and the `wake_ready` clock gate enable is second at -42.9 ps;
+- V5's sign-off items, each under its pending row: setup -41.0 ps at SS (326 of 44,879 endpoints, 3.76 ns in all; worst `u_fetch1.compare_line[0]_reg` to the `fill_shown` flops of fetch unit 1), outputs -8.1 ps at SS (5 of 1,807), hold -7.7 ps at FF in both modes (17 scan-input endpoints; met at TT by 2.8 ps and at SS by 4.4 ps), one clock pin at 74.6 ps against the 60 ps clock slew at TT (`u_fetch6.fill_credit_reg/CLK`), and one signal pin at 0.327 ns against the 0.32 ns slew at SS (`_121157_/A`). Global route after its repairs read -5.9 ps and FF hold -1.5 ps; routing lost the rest, and the flow has no repair after routing (the threshold swap ECO broke hold on V4);
+- the own steps of V5 (runs/v5_release_build.rst): the clock budgets (clk spread 104.4 ps against 94.3 ps at the slow corner, extracted; latest register 558.2 ps, within 565.8 ps) and the bus plan (one credit net, `_023208_`, has 30.8 um on M7, off the plan's layers; bank read at 29.3% on M2 and M3 and every stretch within 100 um pass) fail;
 - synthesis does not always repeat: five runs of byte-identical inputs on one machine gave three netlists of the same 98,423 cells, which differ only in which of several equal nets a buffer reads (run Y3, runs/y3_synthesis_repeat.rst), so a rebuild from an empty folder may not repeat a pass's placement; runs Y1 and Y2 had found one netlist in every repeat, and the cause of Y3's differences was not found;
 - doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; later views were made and read back, but the notes were not rewritten from them;
 - six mutants of the draw on cf8a40a survive. For five of them no stimulus within the interface's rules was found that changes an output, so no test was added; this is reasoning, with a port comparison on 9ff1cda's draw, not a proof:
@@ -58,28 +59,28 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 
 ## Targets
 
-All figures are pass V3's, the release build of f257ad0 (release 1.1), unless another run is named; the bench figures are of main's RTL (cf8a40a).
-Pass V4, `make signoff` on a clean clone of 4f603f7 (not a release, since its verdict was FAIL on a stale pending row), reads: setup -50.4 ps over 233 endpoints (2.80 ns), outputs -32.2 ps (7), hold -10.9 ps at FF (7) and met at TT and SS, 4 clock pins over the slew limit (worst 72.6 ps), no signal pin over it, clock spread 109.4 ps and latest register 574.2 ps, bus plan passed at 30.0%, SLVT 1.4% (1,754 of 121,347 cells), IR drop 1.94% and 157.8 mW (estimates), and 1,128 M7 signal wire positions, none on a reserved track (runs/v4_pass.rst).
+All figures are pass V5's (RTL of cf8a40a, flow of 7c81632, sign-off and own steps at 079c4ac), unless another run is named; the bench figures are sign-off's bench on that commit.
+Pass V3 (release 1.1, before the RTL mends) read setup -50.4 ps over 321 endpoints, outputs -39.3 ps, FF hold -9.0 ps and 11 clock pins over the slew limit (runs/v3_release.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 943 ps | setup WNS -50.4 ps, 321 of 44,877 endpoints, 3.95 ns in all; outputs -39.3 ps (5 of 1,807) | V3, sign-off (V1: -132.0 ps, 1,400) |
-| hold | met at every corner | WNS -9.0 ps at FF (16 endpoints), -6.0 ps at TT (4), -5.3 ps at SS (2) | V3, sign-off (V1: -18.9, -4.5 ps, met) |
-| hit latency | 4 cycles at most | 4; 4 on every cluster of V3's routed netlist at 0.943 ns with slow-corner delays | bench `test=latency`, f69cf90; V3, netlist latency run |
-| miss latency, farthest cluster, with hits | 9 cycles at most | 8; 8 on every cluster of V3's routed netlist at 0.943 ns, fills settling 13 to 70 ps before the output budget's end | bench `test=latency`, f69cf90; V3, netlist latency run |
-| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s, also on V3's routed netlist | bench `test=workload`, f69cf90; V3, netlist workload run |
-| fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, f69cf90; V3, sign-off |
+| core clock, SS 0.63 V 100 C, OCV | 943 ps | setup WNS -41.0 ps, 326 of 44,879 endpoints, 3.76 ns in all; outputs -8.1 ps (5 of 1,807); met at TT (+136.4 ps) and FF | V5, sign-off (V3: -50.4 ps, 321) |
+| hold | met at every corner | WNS -7.7 ps at FF (17 endpoints, func and shift); met at TT (+2.8 ps) and SS (+4.4 ps) | V5, sign-off (V3: -9.0 ps at FF, 16) |
+| hit latency | 4 cycles at most | 4 (bench); the netlist latency run on V5 had not ended | bench `test=latency`, 079c4ac; V5, netlist latency run |
+| miss latency, farthest cluster, with hits | 9 cycles at most | 8 (bench); the netlist latency run on V5 had not ended | bench `test=latency`, 079c4ac; V5, netlist latency run |
+| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s (bench) | bench `test=workload`, 079c4ac; V5, netlist workload run |
+| fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, 079c4ac; V5, sign-off |
 | wait of a miss behind its own cluster | at most 7 earlier misses (interface) | fairness run: longest wait 52 cycles, each victim held to 200 | bench `test=fairness,miss_order`, f69cf90 |
-| outline | die area at most 97,486 um2 (locked), 3:1 at 48% | die 536.49 x 181.71 um (97,486 um2), core 3.0000:1 | V3, sign-off and floorplan check |
-| cells | about 49,000 (requirements); about 99,000 synthesised and 125,000 placed (specification, section Size, corrected from run S2) | 99,044 synthesised in the flow (99,022 in sign-off's own synthesis); 121,338 placed cells | V3, synthesis, SLVT check and sign-off |
-| SLVT share | 32% at most | 1.3% (1,531 of 121,338 cells) | V3, SLVT check |
-| signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 2,795 reserved M7 tracks blocked, 0 of 1,006 M7 signal wire positions on them; no net above M7 | V3, floorplan check and sign-off |
-| clock tree | spread 94 ps, insertion 566 ps (own budgets); port-register skew 47.2 ps; clock slew 60 ps at TT | spread 113.9 ps, latest register 560.5 ps at the slow corner, extracted; port-register skew passes; 11 clock pins over 60 ps at TT (worst 117.0 ps) | V3, clock report and sign-off |
-| signal slew | 0.32 ns at SS | 3 pins over (worst 0.328 ns) | V3, sign-off |
-| static IR drop | 3% per rail | 1.55% VDD, 1.47% VSS, on the fakeram power (estimate) | V3, sign-off |
-| power | | 156.9 mW on the bench workload (estimate) | V3, sign-off |
-| bus plan | bank read at most 30% on M2 and M3, no stretch over 100 um | 30.3% on M2 and M3; every stretch within 100 um | V3, bus plan check |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; slack, clocks and electrical open under their pending rows; `make signoff` steps 7 passed, 2 failed (bus plan, clock budgets), about 320 minutes | V3, sign-off |
+| outline | die area at most 97,486 um2 (locked), 3:1 at 48% | die 536.49 x 181.71 um (97,486 um2), core 3.0000:1, 47.86% at the floorplan | V5, sign-off and floorplan check |
+| cells | about 49,000 (requirements); about 99,000 synthesised and 125,000 placed (specification, section Size, corrected from run S2) | 98,423 synthesised in the flow; 120,002 placed cells | V5, synthesis and SLVT check |
+| SLVT share | 32% at most | 1.2% (1,470 of 120,002 cells) | V5, SLVT check |
+| signal layers, M7 reservation | M1 to M7, every third M7 track free | 2,795 of 2,795 reserved M7 tracks blocked, 0 of 1,133 M7 signal wire positions on them | V5, floorplan check and sign-off |
+| clock tree | spread 94 ps, insertion 566 ps (own budgets); port-register skew 47.2 ps; clock slew 60 ps at TT | spread 104.4 ps, latest register 558.2 ps at the slow corner, extracted; port-register skew 43.9 ps at SS; 1 clock pin over 60 ps at TT (74.6 ps) | V5, clock report and sign-off |
+| signal slew | 0.32 ns at SS | 1 pin over (0.327 ns) | V5, sign-off |
+| static IR drop | 3% per rail | 1.54% VDD, 1.74% VSS, on the fakeram power (estimate) | V5, sign-off |
+| power | | not read yet from V5's sign-off | V5, sign-off |
+| bus plan | bank read at most 30% on M2 and M3, no stretch over 100 um, each bus on its plan's layers | 29.3% on M2 and M3; longest stretch 91.7 um; one credit net with 30.8 um on M7, off its layers | V5, bus plan check |
+| sign-off | SIGNOFF PASS | run still going when this was written; slack, clocks and electrical open under their rows, 20 checks passed so far; own steps: clock budgets and bus plan fail | V5, sign-off |
 
 Figures that include the SRAMs rest on the typical-only fakeram abstracts and are estimates.
 The runs are recorded in runs/index.rst.

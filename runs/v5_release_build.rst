@@ -144,4 +144,6 @@ The own steps of ``make signoff`` were run one after another beside the recorded
 - SLVT share: 1.2% (1,470 of 120,002 cells), and the bad case fails, as it must;
 - clock report: **fails**: ``clk`` spreads over 104.4 ps at the slow corner on extracted parasitics (budget 94.3 ps), with the latest register at 558.2 ps (budget 565.8 ps) and the port registers over 80.1 ps;
 - views: written one corner a session and read back; 13 of 13 damaged views caught;
-- netlist latency runs: under way when this was written.
+- netlist latency runs on the routed netlist with slow-corner delays at 0.943 ns: pass; hits 4 cycles and misses 8 on every cluster, 271.47 Gb/s on every port.
+
+The own steps ended 6 passed and 2 failed (bus plan, clock budgets).

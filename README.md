@@ -66,9 +66,9 @@ Pass V3 (release 1.1, before the RTL mends) read setup -50.4 ps over 321 endpoin
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV | 943 ps | setup WNS -41.0 ps, 326 of 44,879 endpoints, 3.76 ns in all; outputs -8.1 ps (5 of 1,807); met at TT (+136.4 ps) and FF | V5, sign-off (V3: -50.4 ps, 321) |
 | hold | met at every corner | WNS -7.7 ps at FF (17 endpoints, func and shift); met at TT (+2.8 ps) and SS (+4.4 ps) | V5, sign-off (V3: -9.0 ps at FF, 16) |
-| hit latency | 4 cycles at most | 4 (bench); the netlist latency run on V5 had not ended | bench `test=latency`, 079c4ac; V5, netlist latency run |
-| miss latency, farthest cluster, with hits | 9 cycles at most | 8 (bench); the netlist latency run on V5 had not ended | bench `test=latency`, 079c4ac; V5, netlist latency run |
-| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s (bench) | bench `test=workload`, 079c4ac; V5, netlist workload run |
+| hit latency | 4 cycles at most | 4; 4 on every cluster of V5's routed netlist at 0.943 ns with slow-corner delays | bench `test=latency`, 079c4ac; V5, netlist latency run |
+| miss latency, farthest cluster, with hits | 9 cycles at most | 8; 8 on every cluster of V5's routed netlist at 0.943 ns, fills settling 42 to 73 ps before the output budget's end | bench `test=latency`, 079c4ac; V5, netlist latency run |
+| hit bandwidth of each port | 271 Gb/s | 271.47 Gb/s, also on V5's routed netlist | bench `test=workload`, 079c4ac; V5, netlist workload run |
 | fill rate of the block | 4 lines a cycle | 4.000 | bench `test=workload`, 079c4ac; V5, sign-off |
 | wait of a miss behind its own cluster | at most 7 earlier misses (interface) | fairness run: longest wait 52 cycles, each victim held to 200 | bench `test=fairness,miss_order`, f69cf90 |
 | outline | die area at most 97,486 um2 (locked), 3:1 at 48% | die 536.49 x 181.71 um (97,486 um2), core 3.0000:1, 47.86% at the floorplan | V5, sign-off and floorplan check |

@@ -551,7 +551,7 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - m1_miss_table_size.rst
    * - V5
      - cf8a40a (the RTL mends; clean clone), tree stage of 7c81632, 11 threads; sign-off and own steps at 079c4ac (release 1.2)
-     - sign-off (recorded run under way at this commit)
+     - sign-off, SIGNOFF OPEN
      - -41.0 (sign-off and final report; -5.9 at global route)
      - -3,757
      - -7.7 (1,036 hold buffers)

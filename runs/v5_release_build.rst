@@ -130,7 +130,12 @@ Sign-off's timing groups were first run alone (``signoff run --only slack,clocks
 The first recorded run was stopped once this showed that shift mode's hold and clock slew and the electrical slew items had no row, and a second once the clock items were known; each was stopped before its verdict, and runs/signoff.csv holds only the third run's row.
 Two pending commits (a9d4dad, 079c4ac) key the rows to the items above.
 
-The recorded run (``make signoff-run SIGNOFF_RECORD=--record`` at 079c4ac, started 06:34) was still running when this was written: slack, clocks and electrical had ended open under their rows, and lock, size, design, structure, placement, bench, coverage, equiv, crossings, grid, parasitics, corners, lvs, macros, ir (1.54% on VDD and 1.74% on VSS, estimates), gatesim, exceptions, constrained, sdc and rtl had passed.
+The recorded run (``make signoff-run SIGNOFF_RECORD=--record`` at 079c4ac, started 06:34) ended::
+
+    SIGNOFF OPEN litija_isc (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+25 checks passed, and slack, clocks and electrical are open under their pending rows; mutants caught 26 of 30 overall and 19 of 20 in control logic. IR drop 1.54% on VDD and 1.74% on VSS, and 157.4 mW on the bench workload, 131.8 mW of it in the macros (estimate).
+079c4ac is tagged ``v1.2``.
 
 Own steps
 ---------

@@ -8,19 +8,19 @@ The block is flat ASAP7 at 1.06 GHz (943 ps) with 22 SRAM macros.
 
 ![routed layout of pass V5](doc/images/v5_routed.png)
 
-The picture is the routed final database of pass V5, the build of the mended RTL (drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
+The picture is the routed final database of pass V5, the build of release 1.2 (drawn by flow/layout_image.py): the logic cells' area in grey, signal wires by layer (M2 and M3 grey, M4 red, M5 green, M6 light blue, M7 yellow), then the outlines of the store banks (dark blue), data macros (purple) and tag macros (orange) on top.
 Long M6 buses run across the middle band and over the macros, and M7 carries mostly short north-south wires in the middle band between the inner banks.
 
 ## Status
 
 The design is **not signed off**.
 
-**Pass V5**, the build of the mended RTL, is the candidate for release 1.2 at commit 079c4ac (runs/v5_release_build.rst).
+**Release 1.2** is commit 079c4ac, tagged `v1.2`, built as pass V5 (runs/v5_release_build.rst, runs/signoff.csv).
 V5 is `make signoff THREADS=11 SIGNOFF_RECORD=--record` on a clean clone of cf8a40a with an empty build folder, continued in the same clone at 7c81632 from its placement after the tree stage stopped on DPL-0036, and its detailed routing run again from the same global route on 25 December; `signoff run --record` and the own steps ran on that build with the clone at 079c4ac, whose flow, RTL and synthesis inputs equal 7c81632's (the checks on the stamps are in the record).
-When this was written its recorded `signoff run` was still running: slack, clocks and electrical had ended open under their pending rows and every other check that had ended had passed; no verdict yet, so no tag.
+Its recorded `signoff run` ended SIGNOFF OPEN: 25 checks passed, and slack, clocks and electrical are open under their pending rows; mutants caught 26 of 30 overall and 19 of 20 in control logic; the own steps ended with the clock budgets and the bus plan failing.
 Releases 1.1 (f257ad0, `v1.1`, pass V3) and 1.0 (8fa99f1, `v1.0`, pass V1) were built from RTL before the three mends below.
 
-**On main since release 1.1:**
+**In release 1.2 since release 1.1:**
 - The RTL mends three faults (cf8a40a): `req_ready` is now 0 as sampled at the fourth `clk` edge of a core reset, so no request transfers into a unit in reset; a LOCK that takes the last free miss entry counts against `req_ready` in its decision cycle, so no later miss finds the table full and its thread is always woken; and a command that had run before a core reset (a WRITE that wrote the store, or an UNLOCK, INVALIDATE or COUNT that finished) is no longer reported *dropped*. The bench runs `test=reset_edge`, `test=lock_last_entry` and `test=reset_write` each fail on c0b76cc with their own message and pass on cf8a40a (f69cf90).
 - The fairness run holds every victim miss to 200 cycles again, and its longest wait is 52 cycles.
 - The slack, clocks and electrical pending rows are keyed by the items that fail, so a miss in any other item fails sign-off.
@@ -47,7 +47,7 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 - the own steps of V5 (runs/v5_release_build.rst): the clock budgets (clk spread 104.4 ps against 94.3 ps at the slow corner, extracted; latest register 558.2 ps, within 565.8 ps) and the bus plan (one credit net, `_023208_`, has 30.8 um on M7, off the plan's layers; bank read at 29.3% on M2 and M3 and every stretch within 100 um pass) fail;
 - synthesis does not always repeat: five runs of byte-identical inputs on one machine gave three netlists of the same 98,423 cells, which differ only in which of several equal nets a buffer reads (run Y3, runs/y3_synthesis_repeat.rst), so a rebuild from an empty folder may not repeat a pass's placement; runs Y1 and Y2 had found one netlist in every repeat, and the cause of Y3's differences was not found;
 - doc/integration.rst and its timing model table still carry release 1.0's (V1's) measured figures; later views were made and read back, but the notes were not rewritten from them;
-- six mutants of the draw on cf8a40a survive. For five of them no stimulus within the interface's rules was found that changes an output, so no test was added; this is reasoning, with a port comparison on 9ff1cda's draw, not a proof:
+- six mutants of the draw on cf8a40a survived sign-off's run on f69cf90 (V5's run at 079c4ac caught 26 of 30 overall and 19 of 20 in control logic, with one proved equivalent in each; the list below is f69cf90's and was not compared with V5's). For five of them no stimulus within the interface's rules was found that changes an output, so no test was added; this is reasoning, with a port comparison on 9ff1cda's draw, not a proof:
   - `station_higher_next` (coalescer, bit 0 of `d + CLUSTERS - station_turn_next` stuck at 0 for cluster 2) decides only whether cluster 2 outranks cluster 4, whose rank always differs by two, so the compare is the same for all eight turn values;
   - `bypass[1]` ignoring a write to bank 1 changes nothing, because the write clears `granted[1]`, and `bypass` reaches state only together with `granted` or a picked entry;
   - the reset value of `entry_uncached` in fetch unit 5 is read only for a valid entry, and the allocation that makes it valid clears the flag;
@@ -59,7 +59,7 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
 
 ## Targets
 
-All figures are pass V5's (RTL of cf8a40a, flow of 7c81632, sign-off and own steps at 079c4ac), unless another run is named; the bench figures are sign-off's bench on that commit.
+All figures are pass V5's, the build of release 1.2 (RTL of cf8a40a, flow of 7c81632, sign-off and own steps at 079c4ac), unless another run is named; the bench figures are sign-off's bench on that commit.
 Pass V3 (release 1.1, before the RTL mends) read setup -50.4 ps over 321 endpoints, outputs -39.3 ps, FF hold -9.0 ps and 11 clock pins over the slew limit (runs/v3_release.rst).
 
 | target | required | measured | run |
@@ -78,9 +78,9 @@ Pass V3 (release 1.1, before the RTL mends) read setup -50.4 ps over 321 endpoin
 | clock tree | spread 94 ps, insertion 566 ps (own budgets); port-register skew 47.2 ps; clock slew 60 ps at TT | spread 104.4 ps, latest register 558.2 ps at the slow corner, extracted; port-register skew 43.9 ps at SS; 1 clock pin over 60 ps at TT (74.6 ps) | V5, clock report and sign-off |
 | signal slew | 0.32 ns at SS | 1 pin over (0.327 ns) | V5, sign-off |
 | static IR drop | 3% per rail | 1.54% VDD, 1.74% VSS, on the fakeram power (estimate) | V5, sign-off |
-| power | | not read yet from V5's sign-off | V5, sign-off |
+| power | | 157.4 mW on the bench workload, 131.8 mW of it in the macros (estimate) | V5, sign-off |
 | bus plan | bank read at most 30% on M2 and M3, no stretch over 100 um, each bus on its plan's layers | 29.3% on M2 and M3; longest stretch 91.7 um; one credit net with 30.8 um on M7, off its layers | V5, bus plan check |
-| sign-off | SIGNOFF PASS | run still going when this was written; slack, clocks and electrical open under their rows, 20 checks passed so far; own steps: clock budgets and bus plan fail | V5, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed, and slack, clocks and electrical are open under their pending rows; mutants caught 26 of 30 overall and 19 of 20 in control logic; own steps: clock budgets and bus plan fail | V5, sign-off |
 
 Figures that include the SRAMs rest on the typical-only fakeram abstracts and are estimates.
 The runs are recorded in runs/index.rst.

@@ -2550,6 +2550,78 @@ module litija_isc_tb #(
     drain("LOCK of the last miss entry");
   endtask
 
+  // A LOCK completes when its own fill is written (interface, section Lock, unlock and invalidate), and other
+  // fills written while it waits do not end it. Five held fills of a set whose two ways are locked take the fill
+  // places: the output register, the three buffer places and the fill register. A LOCK of an absent line in
+  // another set then takes a miss entry, whose fill waits for a fill credit. When wake_ready rises, each held fill
+  // in turn enters the output register with a cache write owed, and the write finds no way that it may replace,
+  // as a refused LOCK fill would. Only after them does the LOCK's own fill arrive and get written with its lock
+  // bit, so the LOCK must end neither early nor refused.
+  task automatic lock_beside_jammed_fills(input int c, input int set, input int target_set);
+    logic [7:0] flags;
+    int fill_before [5];
+    bit hit;
+    int target;
+    int waited;
+    target = make_line(12, target_set);
+    ring_invalidate(c, "before a LOCK beside fills of a set with both ways locked");
+    for (int tag = 1; tag < 3; tag++) begin
+      ring_lock(OP_LOCK, c, make_line(tag, set), flags, "LOCK of a way of the set to fill with locks");
+      if (flags[REFUSED])
+        fail($sformatf("cluster%0d LOCK of line 0x%03h into a set with a free way refused", c + 1,
+                       make_line(tag, set)));
+    end
+    wake_mode[c] = LOW;
+    for (int t = 0; t < 5; t++) begin
+      fill_before[t] = fill_seq[c][t];
+      direct(c, t, make_line(3 + t, set));
+    end
+    cycles(30);
+    fork
+      ring_lock(OP_LOCK, c, target, flags, "LOCK beside fills of a set with both ways locked");
+      begin
+        // req_ready falls when the LOCK arrives and rises again when it waits for its fill
+        waited = 0;
+        while (s_req_ready[c] === 1'b1 && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        if (waited == 400)
+          fail($sformatf("cluster%0d req_ready did not fall for a LOCK within 400 cycles", c + 1));
+        waited = 0;
+        while (s_req_ready[c] !== 1'b1 && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        if (waited == 400)
+          fail($sformatf("cluster%0d req_ready did not rise while a LOCK waits for its fill", c + 1));
+        cycles(10);
+        wake_mode[c] = HIGH;
+      end
+    join
+    if (flags[REFUSED])
+      fail($sformatf("cluster%0d LOCK of line 0x%03h refused after fills of a set with both ways locked passed",
+                     c + 1, target));
+    for (int t = 0; t < 5; t++)
+      wait_fill(c, t, fill_before[t], "fills of a set with both ways locked, beside a LOCK");
+    cycles(8);
+    access(c, 20, make_line(3, set), 0, 1, hit, "line of a set with both ways locked");
+    for (int tag = 13; tag < 16; tag++) begin
+      access(c, 20, make_line(tag, target_set), -1, 1, hit, "set thrash around a lock");
+      cycles(8);
+    end
+    access(c, 20, target, 1, 1, hit, "line locked beside fills of a set with both ways locked");
+    ring_lock(OP_UNLOCK, c, target, flags, "UNLOCK");
+    for (int tag = 1; tag < 3; tag++)
+      ring_lock(OP_UNLOCK, c, make_line(tag, set), flags, "UNLOCK");
+  endtask
+
+  task automatic run_lock_jammed_fills();
+    for (int c = 0; c < cluster_count; c++)
+      lock_beside_jammed_fills(c, 61, 62);
+    drain("LOCK beside fills of a set with both ways locked");
+  endtask
+
   task automatic run_ring();
     logic [7:0] flags;
     logic [31:0] counter;
@@ -3207,6 +3279,7 @@ module litija_isc_tb #(
         "backpressure": run_backpressure();
         "locks": run_locks();
         "lock_last_entry": run_lock_last_entry();
+        "lock_jammed_fills": run_lock_jammed_fills();
         "replacement": run_replacement();
         "ring": run_ring();
         "banks": run_banks();

@@ -559,3 +559,13 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 0 after detailed routing (5 h 37 min)
      - 98,423 synthesised cells; 120,002 placed cells
      - v5_release_build.rst
+   * - T1
+     - 3824933, and 3824933 with ``lock_fill_written`` changed to ``write_slot || out_lock`` (a copy outside the repository)
+     - RTL simulation, sign-off's bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench 16 of 16 on 3824933; on the change, ``test=lock_jammed_fills`` fails on all six clusters and the eleven other runs pass
+     - t1_lock_fill_written_mutant.rst

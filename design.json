@@ -30,7 +30,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=latency", "+test=workload", "+test=core_reset,reset_edge,reset_write", "+test=ring_reset",
-                 "+test=backpressure,full_table", "+test=locks,lock_last_entry,lock_jammed_fills", "+test=replacement", "+test=ring", "+test=banks,bank_turns",
+                 "+test=backpressure,full_table", "+test=locks,lock_last_entry,lock_jammed_fills,lock_fill_unwritten", "+test=replacement", "+test=ring", "+test=banks,bank_turns",
                  "+test=mixed +seed=1", "+test=mixed +seed=2",
                  "+test=fairness,miss_order"]
   },

@@ -2616,6 +2616,86 @@ module litija_isc_tb #(
       ring_lock(OP_UNLOCK, c, make_line(tag, set), flags, "UNLOCK");
   endtask
 
+  // A LOCK fill stays in the output register until it is written, in a cycle with no lookup, and the LOCK
+  // completes only when that write is done (specification, sections Write buffer and Commands). Five held fills
+  // take the fill places, so the LOCK's fill waits for a fill credit. Once the LOCK waits, five misses are sent and
+  // their replies held, which fills the reply register, the skid register and the compare stage and stalls the
+  // lookups. wake_ready then rises: the held fills pass and the LOCK's fill enters the output register, where it
+  // cannot be written while the replies are held. The ring must not report the LOCK done before they are released.
+  task automatic lock_fill_unwritten(input int c, input int target_set);
+    logic [7:0] flags;
+    int fill_before [10];
+    bit hit;
+    int target;
+    int waited;
+    int unsigned hold_end;
+    int unsigned done_edge;
+    target = make_line(12, target_set);
+    ring_invalidate(c, "before a LOCK whose fill cannot be written");
+    wake_mode[c] = LOW;
+    for (int t = 0; t < 5; t++) begin
+      fill_before[t] = fill_seq[c][t];
+      direct(c, t, make_line(9, 56 + t));
+    end
+    cycles(30);
+    hold_end = 0;
+    fork
+      begin
+        ring_lock(OP_LOCK, c, target, flags, "LOCK whose fill waits behind held replies");
+        done_edge = edge_count;
+      end
+      begin
+        waited = 0;
+        while (s_req_ready[c] === 1'b1 && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        if (waited == 400)
+          fail($sformatf("cluster%0d req_ready did not fall for a LOCK within 400 cycles", c + 1));
+        waited = 0;
+        while (s_req_ready[c] !== 1'b1 && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        if (waited == 400)
+          fail($sformatf("cluster%0d req_ready did not rise while a LOCK waits for its fill", c + 1));
+        // misses of the LOCK's bank, so that their fills come after the LOCK's
+        rsp_mode[c] = LOW;
+        for (int t = 5; t < 10; t++) begin
+          fill_before[t] = fill_seq[c][t];
+          direct(c, t, make_line(10, ((target_set & 3) + 4 * (t - 5)) & 63));
+        end
+        cycles(20);
+        wake_mode[c] = HIGH;
+        cycles(800);
+        hold_end = edge_count;
+        rsp_mode[c] = HIGH;
+      end
+    join
+    if (done_edge < hold_end || hold_end == 0)
+      fail($sformatf("cluster%0d LOCK of line 0x%03h reported done at edge %0d, while replies held since before its fill arrived kept that fill from being written (released at edge %0d)",
+                     c + 1, target, done_edge, hold_end));
+    $display("cluster%0d LOCK whose fill waited behind held replies reported done %0d edges after their release",
+             c + 1, int'(done_edge) - int'(hold_end));
+    if (flags[REFUSED])
+      fail($sformatf("cluster%0d LOCK of line 0x%03h refused, with its fill held behind held replies", c + 1, target));
+    for (int t = 0; t < 10; t++)
+      wait_fill(c, t, fill_before[t], "fills around a LOCK whose fill waits behind held replies");
+    cycles(8);
+    for (int tag = 13; tag < 16; tag++) begin
+      access(c, 20, make_line(tag, target_set), -1, 1, hit, "set thrash around a lock");
+      cycles(8);
+    end
+    access(c, 20, target, 1, 1, hit, "line locked while its fill waited behind held replies");
+    ring_lock(OP_UNLOCK, c, target, flags, "UNLOCK");
+  endtask
+
+  task automatic run_lock_fill_unwritten();
+    for (int c = 0; c < cluster_count; c++)
+      lock_fill_unwritten(c, 62);
+    drain("LOCK whose fill waits behind held replies");
+  endtask
+
   task automatic run_lock_jammed_fills();
     for (int c = 0; c < cluster_count; c++)
       lock_beside_jammed_fills(c, 61, 62);
@@ -3280,6 +3360,7 @@ module litija_isc_tb #(
         "locks": run_locks();
         "lock_last_entry": run_lock_last_entry();
         "lock_jammed_fills": run_lock_jammed_fills();
+        "lock_fill_unwritten": run_lock_fill_unwritten();
         "replacement": run_replacement();
         "ring": run_ring();
         "banks": run_banks();

@@ -560,12 +560,12 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 98,423 synthesised cells; 120,002 placed cells
      - v5_release_build.rst
    * - T1
-     - 3824933, and 3824933 with ``lock_fill_written`` changed to ``write_slot || out_lock`` (a copy outside the repository)
+     - 3824933 and the commit that adds ``test=lock_fill_unwritten``, each also with ``lock_fill_written`` changed (copies outside the repository)
      - RTL simulation, sign-off's bench
      - not run
      - not run
      - not run
      - not run
      - not run
-     - bench 16 of 16 on 3824933; on the change, ``test=lock_jammed_fills`` fails on all six clusters and the eleven other runs pass
+     - bench 16 of 16 as committed; with ``write_slot || out_lock`` both new tests fail on all six clusters, with ``out_lock`` alone ``test=lock_fill_unwritten`` does, and the eleven other runs pass
      - t1_lock_fill_written_mutant.rst

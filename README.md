@@ -30,7 +30,7 @@ Releases 1.1 (f257ad0, `v1.1`, pass V3) and 1.0 (8fa99f1, `v1.0`, pass V1) were 
 - Pass V4 (4f603f7, before the RTL mends) routed clean and read setup -50.4 ps; its verdict was SIGNOFF FAIL on a stale pending row, so it is not a release (runs/v4_pass.rst).
 
 **On main since release 1.2** (bench only; the RTL, constraints and flow are release 1.2's):
-- The bench run `test=locks,lock_last_entry,lock_jammed_fills` adds `test=lock_jammed_fills` (3824933): while a LOCK waits for its fill, fills of a set whose two ways are locked pass the output register and owe cache writes that find no way to replace, and the LOCK must end neither at those writes nor refused. It fails on every cluster when `lock_fill_written` in `rtl/fetch_unit.sv` ends a LOCK on any fill write (`write_slot || out_lock`), which every other bench run lets pass (run T1, runs/t1_lock_fill_written_mutant.rst); sign-off's bench passes 16 of 16 on 3824933.
+- The bench run `test=locks,lock_last_entry,lock_jammed_fills,lock_fill_unwritten` adds two tests of when a LOCK that fetches its line completes. In `test=lock_jammed_fills` fills of a set whose two ways are locked pass the output register while the LOCK waits, each owing a cache write that finds no way to replace, and the LOCK must end neither at those writes nor refused. In `test=lock_fill_unwritten` held miss replies stall the lookups while the LOCK's fill enters the output register, and the ring must not report the LOCK done before the replies are released. With `lock_fill_written` in `rtl/fetch_unit.sv` changed to `write_slot || out_lock` both fail on every cluster, and with `out_lock` alone the second does, while every other bench run passes (run T1, runs/t1_lock_fill_written_mutant.rst). Sign-off's bench passes 16 of 16 with them.
 
 **Scripts outside the build.**
 The post-route ECO stages stay in flow/ and are not part of `make signoff` or CI (`ECO_STAGE` defaults to 0).
@@ -58,7 +58,7 @@ Open (the sign-off items each with its figure in signoff/pending, and runs/closu
   - the store control's `cmd_op` updated during a core reset is read only with `cmd_valid`, which the reset clears, and the next command writes it again; sign-off's mutants check proved this mutant equivalent on 9ff1cda, and on cf8a40a it survives unproved;
   - the inverted clock of fetch unit 3's entry 7 gate loads the line and mask half a cycle early with the values of the next rising edge; the line is read only once the entry is valid, and the mask's one live read, a merge as the entry's fill arrives, also gets the thread from the fill merge bypass. Sign-off's proof reported a difference on its own cut model, which neither the reasoning nor the port comparison reproduced, so this mutant stays open.
 - the bench's own `MISS_ENTRIES` parameter must equal the design's by hand, because the bench may not override design parameters; the three new tests were run with 4 entries only outside the repository;
-- `test=backpressure` says that twelve misses fill bank 0's line table, but by reasoning on the miss table only three lines reach it, so its full-table case does not test a full table (`test=full_table` does); `test=bank_turns` releases its bursts on four cycle phases, which assumes that the bank priority rotates every cycle; `test=reset_write` checks the COUNT case only for the count that a COUNT that ran returns, since a COUNT reported dropped looks the same at the ports as one that never ran; no test catches a LOCK that ends as soon as its own fill is in the output register, before that fill's write, with the flags that the write would give, because the ring's reply reaches the bench tens of cycles later, by which time the write is done unless lookups take every cycle (run T1).
+- `test=backpressure` says that twelve misses fill bank 0's line table, but by reasoning on the miss table only three lines reach it, so its full-table case does not test a full table (`test=full_table` does); `test=bank_turns` releases its bursts on four cycle phases, which assumes that the bank priority rotates every cycle; `test=reset_write` checks the COUNT case only for the count that a COUNT that ran returns, since a COUNT reported dropped looks the same at the ports as one that never ran; `test=lock_fill_unwritten` judges a LOCK's completion by its time against held replies, because a lookup of the line cannot show a LOCK that ends before its fill's write: `req_ready` stays 0 until a LOCK fill is written (run T1).
 
 ## Targets
 

@@ -560,7 +560,7 @@ The attempts on each target that sign-off still misses are gathered in closure_a
      - 98,423 synthesised cells; 120,002 placed cells
      - v5_release_build.rst
    * - T1
-     - 3824933 and the commit that adds ``test=lock_fill_unwritten``, each also with ``lock_fill_written`` changed (copies outside the repository)
+     - 3824933 and a415e97, each also with ``lock_fill_written`` changed (copies outside the repository)
      - RTL simulation, sign-off's bench
      - not run
      - not run

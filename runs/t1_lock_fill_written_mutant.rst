@@ -47,7 +47,7 @@ Runs
 ----
 
 All on the machine booted on 26 December 2026, with sign-off's own Verilator command lines.
-The bench of the second commit below adds ``test=lock_fill_unwritten``; the changed RTL was built outside the repository from sign-off's build command with a changed copy of ``rtl/`` in /tmp, and never written to ``rtl/``.
+The bench of a415e97 adds ``test=lock_fill_unwritten``; the changed RTL was built outside the repository from sign-off's build command with a changed copy of ``rtl/`` in /tmp, and never written to ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ The bench of the second commit below adds ``test=lock_fill_unwritten``; the chan
    * - 3824933, whole CI on a clean clone with an empty HOME (``env -i HOME=... PATH="$PATH" bash .ci/run``)
      - ``make ci``
      - 9 passed, 0 failed, about 18 minutes
-   * - the commit that adds ``test=lock_fill_unwritten``, as committed
+   * - a415e97, which adds ``test=lock_fill_unwritten``, as committed
      - ``signoff run signoff/litija_isc.toml --only lock,design,bench``
      - bench 16 of 16 items passed; wall times add up to 12.9 s with two builds running beside it; the LOCK of ``test=lock_fill_unwritten`` reported done 150 or 151 edges after the replies' release on each cluster
    * - the same, RTL with the change above
